@@ -1,0 +1,133 @@
+Specification
+=============
+
+``tabouret_bcr`` is the bus-cycle reconstruction and search engine of a logic-analyzer acquisition ASIC.
+It takes transition records of up to four processor buses from the acquisition memory controller, rebuilds each bus's cycles, compares every completed cycle with a set of predicates, raises trigger flags to the front end and writes the matching cycles, in time order, to a record buffer that drains on the east edge.
+It is one flat block in IHP SG13G2 with four identical lanes, a merge, a record buffer, an AHB-Lite register slave, and the test logic (scan, memory self-test and an IEEE 1149.1 TAP).
+What is seen at the ports and registers is specified in the interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_lane0`` to ``u_lane3``
+     - ``bcr_lane``
+     - input register, time, strobe edges, protocol machine, outstanding-transaction table (``u_table_addr``, ``u_table_attr``, ``u_table_time``), predicates, cycle record, match FIFO, trigger flags
+   * - ``u_merge``
+     - ``bcr_merge``
+     - time-ordered merge of the four match FIFOs
+   * - ``u_record_buffer``
+     - ``bcr_record_buffer``
+     - 512-entry record FIFO in six RAM slices ``u_slice0`` to ``u_slice5``
+   * - ``u_output``
+     - ``bcr_output_stage``
+     - 64-bit drain on the east edge
+   * - ``u_ahb``
+     - ``bcr_ahb_slave``
+     - AHB-Lite slave on the fabric clock
+   * - ``u_crossing``
+     - ``bcr_reg_crossing``
+     - request and acknowledge crossing between the fabric and core domains
+   * - ``u_core_regs``
+     - ``bcr_core_regs``
+     - global registers and the core register bus
+   * - ``u_tap``
+     - ``bcr_tap``
+     - IEEE 1149.1 TAP controller
+   * - ``u_bist``
+     - ``bcr_bist_ctrl``
+     - March C- controller
+   * - ``u_fabric_clock_mux``
+     - ``bcr_clock_mux``
+     - test clock mux of the fabric domain
+   * - ``u_core_reset_sync``, ``u_fabric_reset_sync``
+     - ``bcr_reset_sync``
+     - reset synchronizers with test bypass
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - input register at the west edge
+   * - L1
+     - time (sum of deltas), bus-clock edge and qualifiers
+   * - L2
+     - protocol machine: read index (the beat's entry) and write index (the new address), open-tenure vector, in-order queue of expected beat counts, error decisions, table requests
+   * - L3
+     - table RAM access; read data captured in flops beside the RAM pins
+   * - L4
+     - bypass, beat count, write-back (split bus), field comparators
+   * - L5
+     - match bits per predicate, cycle record assembly, trigger flag launch
+   * - L6
+     - match FIFO write, watermark; trigger flag repeaters and output register
+
+A record moves one stage a cycle and never stalls between L0 and L6.
+A record carries two table indices, because one record can bring a beat of an older tenure and the address of a new one.
+Port A of the table RAMs takes at most one write a record: on the split bus an address or a beat-count write-back (an address and a beat on one tag make one write, the new entry with its count after the first beat), on the in-order bus only addresses.
+In-order beats are counted at L2 from the queue of expected beat counts, so they need no write-back.
+A write is readable from the next cycle.
+A read at L3 that follows a write of the same index within two cycles takes the whole entry from bypass registers, and a read and a write of one address are never made in one cycle.
+The tag equality that selects the bypass is registered a stage earlier, so the loop of back-to-back beats on one tag holds only the beat-count register, its increment and the bypass mux.
+
+The match FIFO has 16 entries.
+``tr_ready`` is a register, and a lane accepts a record only while its FIFO has room for every record that may be in flight between the port and the FIFO, so that no record stalls after its transfer.
+
+Internal interfaces
+-------------------
+
+Core register bus
+~~~~~~~~~~~~~~~~~
+
+``u_core_regs`` drives ``reg_wr`` and ``reg_rd`` (one-cycle pulses), ``reg_addr[15:2]`` and ``reg_wdata[31:0]`` to every lane.
+A lane registers them once at its input and decodes its own range (0x1000 (k+1) to 0x1000 (k+1) + 0xFFF).
+It returns ``reg_rdata[31:0]`` exactly 2 cycles after ``reg_rd`` at its port, and 0 at all other times, so the read data of all lanes are ORed.
+A write takes effect at the edge after it is registered.
+
+Lane to merge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``head_valid``
+     - lane to merge
+     - the match FIFO is not empty
+   * - ``head_record[191:0]``
+     - lane to merge
+     - the FIFO's oldest cycle record, complete with lane and match bits
+   * - ``head_pop``
+     - merge to lane
+     - removes the head at this edge, the next head is shown in the next cycle
+   * - ``watermark[31:0]``
+     - lane to merge
+     - time of the last record that left L6
+   * - ``idle``
+     - lane to merge
+     - no record in L0 to L6 and the match FIFO is empty
+
+Lane control
+~~~~~~~~~~~~
+
+``enable`` (level) and ``clear`` (one-cycle pulse when enables are set from all zero) come from ``u_core_regs``.
+``hold`` comes from ``u_bist`` and is a synchronous clear of the lane's state with its configuration kept.
+
+Self-test broadcast
+~~~~~~~~~~~~~~~~~~~
+
+``u_bist`` drives one broadcast bus for the 256-deep group and one for the 512-deep group (``bist_en``, ``bist_addr``, ``bist_wr``, ``bist_rd``, ``bist_wdata``, ``bist_expect``, and ``bist_clear`` for both).
+Each RAM wrapper holds a collar that registers the bus, compares the read data a cycle after the read and keeps a sticky fail flag.
+Fail bit ``lane*3 + r`` is table RAM r of a lane (0 address, 1 attributes, 2 start time), and bits 12 to 17 are record RAM slices 0 to 5.
