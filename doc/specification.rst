@@ -62,11 +62,11 @@ Lane pipeline
    * - L1
      - time (sum of deltas), bus-clock edge and qualifiers
    * - L2
-     - protocol machine: read index (the beat's entry) and write index (the new address), open-tenure vector, in-order queue of expected beat counts, error decisions, table requests
+     - protocol machine: read index (the beat's entry) and write index (the new address), in-order queue of expected beat counts and in-order error decisions, bypass selects and read suppression, table read requests
    * - L3
      - table RAM access; read data captured in flops beside the RAM pins
    * - L4
-     - bypass, beat count, write-back (split bus), field comparators
+     - bypass, open-tenure state and split-bus error decisions, beat count, every table write (issued here, made in the next cycle), field comparators
    * - L5
      - match bits per predicate, cycle record assembly, trigger flag launch
    * - L6
@@ -79,6 +79,15 @@ In-order beats are counted at L2 from the queue of expected beat counts, so they
 A write is readable from the next cycle.
 A read at L3 that follows a write of the same index within two cycles takes the whole entry from bypass registers, and a read and a write of one address are never made in one cycle.
 The tag equality that selects the bypass is registered a stage earlier, so the loop of back-to-back beats on one tag holds only the beat-count register, its increment and the bypass mux.
+
+The open-tenure vector of the split bus is written at L4, where a tenure's last beat is known, and read at L3, and each record carries its open bit through the bypass registers.
+Deciding split-bus errors at L2 fails: after an address and its only beat on tag 0, a second address on tag 0 would be counted as an address on an open tag.
+Every table write, the address writes included, is issued from L4, so that port A never needs two writes in one cycle.
+A split-bus record with both qualifiers takes the address first: after an address on tag 0 expecting two beats, a record with both qualifiers on tag 0 is one address error and beat 0 of the new tenure.
+An in-order record with both qualifiers takes the beat first, so with 16 tenures open, a record whose beat closes the oldest opens its own tenure without an error.
+A beat past the expected count on the split bus is a beat on a free tag.
+One record carries one tag, so an address and a beat of two different split-bus tags at one bus-clock edge are outside the interface.
+These rules were checked on the Murphi models described in the model documentation.
 
 The match FIFO has 16 entries.
 ``tr_ready`` is a register, and a lane accepts a record only while its FIFO has room for every record that may be in flight between the port and the FIFO, so that no record stalls after its transfer.
