@@ -138,6 +138,8 @@ A record's time includes its own delta.
 
 The lane configuration names three strobe lines: the bus clock, the address qualifier and the data qualifier.
 A record is a bus-clock edge when its bus-clock line is 1 and the same line of the lane's previous record was 0.
+With ``LANE_CFG.both_edges`` set, every change of the bus-clock line is an edge, which serves double-data-rate buses and a front end that toggles the line once per bus clock.
+With rising edges alone, at most every other record is an edge.
 The previous strobe state is 0 after reset and after the lane enables are written from all zero.
 At a bus-clock edge the record's address and data qualifiers are sampled.
 An address qualifier opens an address tenure, a data qualifier is a data beat, and a record may carry either, both or neither.
@@ -250,7 +252,10 @@ When the buffer is full, the merge waits, the match FIFOs fill and ``tr_ready`` 
 Throughput and source rules
 ---------------------------
 
-Each enabled lane accepts a record in every cycle while the record buffer has room, provided the matched cycle records of all lanes total at most one a cycle on average and the source keeps these rules:
+Each enabled lane accepts a record in every cycle while the record buffer has room, and completes a bus cycle in every record that is a bus-clock edge with a data beat.
+The record output drains one record every three cycles, so matched cycle records of all lanes may total at most one every three cycles over the long run.
+Bursts above that rate are absorbed by the 512-entry record buffer.
+Full rate also needs the source to keep these rules:
 
 1. Lanes are enabled together, and their times start together at 0.
 2. When a record of time T is transferred on an enabled lane, every other enabled lane transfers a record with a time of at least T within 4 cycles.
@@ -300,7 +305,7 @@ Addresses that are not listed read as 0 and ignore writes.
      - ``LANE_CFG``
      - RW
      - 0
-     - 0 protocol (0 in-order, 1 split), 6:4 bus-clock strobe, 10:8 address-qualifier strobe, 14:12 data-qualifier strobe, 19:16 ``len_pos`` (0 to 12)
+     - 0 protocol (0 in-order, 1 split), 1 both_edges, 6:4 bus-clock strobe, 10:8 address-qualifier strobe, 14:12 data-qualifier strobe, 19:16 ``len_pos`` (0 to 12)
    * - 0x1000 (k+1) + 0x004
      - ``ERR_BEAT``
      - RO, write clears

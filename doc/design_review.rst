@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
+Each row is a fault that the plan's review showed with a failing case, and the plan and the specification were changed as the fix column says.
+Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan.
+A run named in the last column is a testbench run (``test=NAME``) or a flow run, and "planned" marks a run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The 512x32 RAM gives read data 6.56 to 6.73 ns after its clock at the slow corner, where 5.3 to 5.5 ns had been assumed for every RAM. With 0.23 ns uncertainty and 5% derate about 0.2 ns is left, so an output register up to 1.5 mm away or a self-test compare in the read cycle fails.
+     - high
+     - Each RAM's read data is captured in flops beside its pins and used a cycle later, and the RAM clock pins run 0.3 to 0.5 ns early.
+     - RAM read-path slack (planned)
+   * - R2
+     - On the in-order bus, single-beat tenures 7 and 8 with beats in consecutive records both give their beat to tenure 7, because the beat count is known only at L4 when L2 picks the index.
+     - high
+     - L2 keeps a queue of the open tenures' expected beat counts and counts the oldest tenure's beats itself.
+     - inorder
+   * - R3
+     - With lanes 0 and 1 enabled, lane 1's bus goes quiet at time 5,000, so lane 0's match at 6,200 waits for lane 1's watermark, its FIFO fills and ``tr_ready[0]`` falls while the record buffer is empty.
+     - high
+     - Every record that leaves L6 moves its lane's watermark, and the source sends idle lanes time-only records (now source rule 2). A separate watermark input was not taken because it changes the interface.
+     - merge
+   * - R4
+     - About nine records are in flight between the port and the match FIFO, so an 8-entry FIFO keeps ``tr_ready`` high only while it is empty and every match costs at least a cycle.
+     - high
+     - The depth is derived from the credit loop plus the merge's wait (16 entries), and full rate is stated for matched records of all lanes totalling at most one every three cycles, the record output's drain rate.
+     - workload, merge
+   * - R5
+     - Lane 0's head at time 0xFFFF_FFF0 and lane 1's record at 0x0000_0010 after the wrap are compared as plain numbers, so lane 1's later record is written first and lane 0's waits 2^32 ticks.
+     - high
+     - Times are compared by the sign of their 32-bit difference, which is exact while enabled lanes stay within 2^31 ticks.
+     - merge
+   * - R6
+     - A self-test started in mid-traffic raises BIST_EN while table reads and write-backs are in flight, against the RAM's rule of no access one cycle either side, and records in flight pick up March data, raise flags and leave stale pointers and open tenures.
+     - high
+     - From one cycle before BIST_EN rises to one cycle after it falls, functional MEN is low, lane and buffer state is held in synchronous clear with configuration kept, and ``tr_ready``, ``rec_valid`` and ``trig_flag`` are low. A TAP reset ends a run the same way.
+     - bist
+   * - R7
+     - ``hresetn`` asserted just before the core edge that loads a crossing write clears the held address and data inside the setup window, so the core loads a mix of two registers' fields. A core reset can likewise clear the read snapshot while the fabric copies it.
+     - medium
+     - The held address, held data and snapshot registers have no reset, and only the request and acknowledge flops are reset, so a write lands whole or not at all.
+     - resets
+   * - R8
+     - If ``rec_ready`` only feeds its pin flop, a beat is sent twice or lost when ready falls, or the drain runs at half rate. If ``hreadyout`` comes only from registered inputs, it is still high in the first data-phase cycle and the master takes stale ``hrdata`` with OKAY.
+     - medium
+     - ``rec_ready`` loads the east output register directly, and ``hsel``, ``htrans`` and ``hready`` set the next ``hreadyout`` directly, within their port budgets.
+     - output, ahb
+   * - R9
+     - The start-time RAM's third of a band is 702.83 x 335 um (0.235 mm2), while an 8-entry FIFO and the data comparators at NPRED = 10 need 2,784 flops (0.177 mm2), over 100% with their logic, tree and repair.
+     - high
+     - Data is compared in two 32-bit halves beside the address and attribute RAMs, and the match FIFO reaches into the merge column.
+     - density map per region (planned), placement
+   * - R10
+     - With skew measured over flops and RAM pins together, a 0.4 ns RAM advance leaves 0.2 ns for all the flops, where trees of this size on the kit spread 0.27 to 0.35 ns. Without the advance each RAM input needs about 0.7 ns of delay cells.
+     - medium
+     - Skew is held over flops and latches, and the RAM clock pins form their own group 0.3 to 0.5 ns early, with the reason written in the physical design.
+     - clock script (planned)
+   * - R11
+     - With both rails' edge bars on TopMetal1, the outer rail's straps must cross the inner bar on the same layer, so they short or stop short.
+     - medium
+     - The outer rail's straps pass under the inner bar on Metal5 jumpers, sized with their TopVia1 cuts to 70% of the DC limits.
+     - grid script (planned)
+   * - R12
+     - ``cells = 210000`` lets up to 315,000 synthesized cells pass the size check, twice what the machine signs off at 130 nm.
+     - medium
+     - Not adopted. The limit is a ceiling at twice the estimate, because synthesis settings alone move the count by half. The machine's fit is held instead, by lowering NPRED, below its range of 4 to 12 if need be, when a synthesis exceeds about 150,000 cells.
+     - synthesis
+   * - S1
+     - A record that carries both a new address and a data beat needs two table indices, the beat's entry and the new tenure's, and a single index loses one of them.
+     - high
+     - Every record carries a read index and a write index. In-order beats are counted at L2 without a write-back, and an address and a beat on one split tag make one write of the new entry with its count after the first beat.
+     - split, inorder
+   * - S2
+     - A lane that receives no records for a while stops a busy lane's merge while the record buffer is empty, because the busy lane's matches wait for the quiet lane's watermark.
+     - high
+     - Source rule 2 of the interface: every other enabled lane reaches time T within 4 cycles of a record of time T. The match FIFO has 16 entries, enough for that wait.
+     - merge
+   * - S3
+     - The source rule bounded the time between a lane's records but not the difference between lanes' times, so lanes could drift more than 2^31 ticks apart, where the sign comparison orders records wrongly.
+     - medium
+     - Source rule 3 of the interface keeps enabled lanes within 2^30 ticks, and the testbench asserts rules 2 and 3 at the transition input in every run.
+     - every run, merge
+   * - S4
+     - Changing lane enables while records flow could lose records still in a disabled lane's pipeline or FIFO, or stall the merge on a disabled lane's watermark.
+     - high
+     - Disabled lanes' watermarks are ignored and their pipelines and FIFOs drain. Enables are set only when all lanes are disabled and drained, and doing so clears every lane's time.
+     - merge, output
+   * - S5
+     - After a self-test the lanes resumed with the time origins they had when the run cut them off, so their times no longer started together.
+     - medium
+     - A self-test run clears the lane enables, so software enables the lanes again from a common time.
+     - bist

@@ -1,0 +1,739 @@
+Physical design
+===============
+
+``tabouret_bcr`` is placed flat as one rectangle, twice as wide as it is tall, with the four lanes stacked from north to south and the data flowing from west to east.
+Transition records enter on the west edge, the lane bands run east past their table RAMs, the merge and the register logic sit in a column east of the lanes, and the record buffer and the output stage fill the east end.
+Signals use Metal1 to Metal5, the supply grid uses Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
+
+Coordinates on this page are in um from the lower-left corner of the core unless die coordinates are named.
+The core lies 10.08 um inside the die on the west and east and 34.02 um (nine rows) on the north and south, where the supply bars run.
+Figures marked as estimates rest on the kit's typical data, on assumed wire loads or on an estimated cell area, and the routed design's figures replace them.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core holds the 18 RAMs and the cells at 62% utilization, counted as cells and RAMs over the core area.
+The outline is fixed at RTL freeze by repeating this derivation with the synthesized cell area, counting every flop as its scan flop.
+The first estimate of 2.4 mm2 of cells is replaced by the first trial synthesis at NPRED = 10 (138,337 cells and 34,046 flops, 3.02 mm2 with scan flops), and the figures on this page use the trial's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First estimate
+     - Trial synthesis
+     - Source
+   * - 256x32 RAM
+     - 702.83 x 136.97 um, 12
+     - same
+     - RAM LEF
+   * - 512x32 RAM
+     - 685.49 x 219.77 um, 6
+     - same
+     - RAM LEF
+   * - RAM area
+     - 2.059 mm2
+     - 2.059 mm2
+     - 12 x 96,267 + 6 x 150,650 um2
+   * - cell area
+     - 2.4 mm2 (estimate)
+     - 3.015 mm2
+     - scan flops counted
+   * - core area at 62%
+     - 7.192 mm2
+     - 8.184 mm2
+     - (RAMs + cells) / 0.62
+   * - core height
+     - 1,897.56 um (502 rows)
+     - 2,022.30 um (535 rows)
+     - sqrt(area / 2), rounded to 3.78 um rows
+   * - core width
+     - 3,795.36 um
+     - 4,044.48 um
+     - twice the height, rounded to 0.48 um sites
+   * - die
+     - 3,815.52 x 1,965.60 um
+     - 4,064.64 x 2,090.34 um
+     - core plus margins
+   * - utilization as drawn
+     - 61.9%
+     - 62.0%
+     - 
+
+Regions
+~~~~~~~
+
+The height is four lane bands and two RAM rows.
+A RAM row is a mirrored pair of 256x32 RAMs, 2 x 136.97 um plus a 5 um gap (278.94 um), so each band is (2,022.30 - 2 x 278.94) / 4 = 366.11 um tall.
+The die middle (y = 1,011.15) falls on the border between the lane 1 and lane 2 bands, where no RAM lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - west strip
+     - 0 to 450
+     - full height, a quarter for each lane
+     - lane input register (L0), time and strobe edges (L1), protocol machine (L2), trigger flag output registers
+   * - lane 0 band
+     - 450 to 2,598.49
+     - 1,656.20 to 2,022.30
+     - table read capture, bypass, comparators, record assembly, trigger flag launch and repeaters
+   * - RAM row A
+     - 450 to 2,598.49
+     - 1,377.26 to 1,656.20
+     - lane 0 RAMs over lane 1 RAMs
+   * - lane 1 band
+     - 450 to 2,598.49
+     - 1,011.15 to 1,377.26
+     - as lane 0
+   * - lane 2 band
+     - 450 to 2,598.49
+     - 645.05 to 1,011.15
+     - as lane 0
+   * - RAM row B
+     - 450 to 2,598.49
+     - 366.11 to 645.05
+     - lane 2 RAMs over lane 3 RAMs
+   * - lane 3 band
+     - 450 to 2,598.49
+     - 0 to 366.11
+     - as lane 0
+   * - merge column
+     - 2,598.49 to 3,223.99
+     - full height
+     - east ends of the match FIFOs, merge, core registers, register crossing, AHB-Lite slave, TAP, BIST controller and fabric clock mux (the last four near the south edge)
+   * - record buffer column
+     - 3,223.99 to 3,909.48
+     - full height
+     - six 512x32 RAMs in three mirrored pairs, with read capture and collars in four channels
+   * - output strip
+     - 3,909.48 to 4,044.48
+     - full height
+     - output register and beat selection at mid height
+
+The west strip (450 um) and the output strip (135 um) are fixed, and the merge column takes whatever width the outline leaves between the table rows and the record buffer.
+Within a band the table RAMs stand west to east as address, attributes and start time.
+The address comparators and the low data half sit beside the address RAM, the attribute comparators and the high data half beside the attribute RAM, and the match FIFO and record assembly beside the start-time RAM, with the FIFO reaching into the merge column.
+
+The record buffer column stacks, from north to south, a channel, slices 0 and 1, a channel, slices 2 and 3, a channel, slices 4 and 5, and a channel.
+The three pairs take 3 x (2 x 219.77 + 5) = 1,333.62 um, which leaves four channels of 172.17 um.
+Every RAM turns its pin edge to a channel, so the two middle channels serve two RAMs each.
+
+RAM placement
+~~~~~~~~~~~~~
+
+The floorplan script finds the RAMs by master and instance name and stops on any RAM that it has no place for.
+In R0 the RAM pins lie on the south edge, and MX (FS in DEF) turns them north.
+A pair puts its non-pin edges face to face, 5 um apart, so every pin edge faces the logic that uses it.
+The three RAMs of a lane stand 20 um apart from x = 450.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - x of lower-left corner (um)
+     - y of lower-left corner (um)
+     - Orientation
+   * - lane 0 ``u_table_addr``, ``u_table_attr``, ``u_table_time``
+     - 450.00, 1,172.83, 1,895.66
+     - 1,519.23
+     - MX, pins north
+   * - lane 1, same three
+     - as lane 0
+     - 1,377.26
+     - R0, pins south
+   * - lane 2, same three
+     - as lane 0
+     - 508.08
+     - MX, pins north
+   * - lane 3, same three
+     - as lane 0
+     - 366.11
+     - R0, pins south
+   * - record slice 0
+     - 3,223.99
+     - 1,630.36
+     - MX, pins north
+   * - record slice 1
+     - 3,223.99
+     - 1,405.59
+     - R0, pins south
+   * - record slice 2
+     - 3,223.99
+     - 1,013.65
+     - MX, pins north
+   * - record slice 3
+     - 3,223.99
+     - 788.88
+     - R0, pins south
+   * - record slice 4
+     - 3,223.99
+     - 396.94
+     - MX, pins north
+   * - record slice 5
+     - 3,223.99
+     - 172.17
+     - R0, pins south
+
+The gap between the attribute and start-time RAMs of row B (x = 1,875.66 to 1,895.66) is the one nearer the die middle, and it carries the core clock trunk from the south pin.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - west
+     - ``tr_data``, ``tr_valid``, ``tr_ready``, ``trig_flag`` (560 at NPRED = 10)
+     - Metal3
+     - lane k in the k-th quarter from the north, from north to south its flags from the highest, ``tr_ready``, ``tr_valid`` and ``tr_data`` from bit 127
+   * - east
+     - ``rec_ready``, ``rec_valid``, ``rec_last``, ``rec_data[63:0]``
+     - Metal3
+     - 4.2 um apart, centred on y = 1,011.15
+   * - south
+     - ``scan_en``, ``clk_core``, ``rst_core_n``
+     - Metal2
+     - 1.92 um apart, ``clk_core`` at x = 1,885.66, the middle of the row B gap
+   * - south
+     - AHB-Lite (92) and TAP (5)
+     - Metal2
+     - evenly below the merge column, about 6.4 um apart
+   * - south
+     - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - Metal2
+     - below the middle of their chains' columns
+   * - north
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - above the middle of their chains' columns
+   * - north, south
+     - ``VDD``, ``VSS`` taps
+     - TopMetal1
+     - on the edge bars (see Power grid)
+
+A lane's quarter of the west edge, 505.58 um, spans its band and the half of each neighbouring RAM row that faces it.
+Its 128 + 2 + NPRED pins are spread evenly over the quarter, 3.61 um apart at NPRED = 10 and 3.56 um at NPRED = 12, and each pin is then moved to the nearest free Metal3 track (0.42 um), at least three tracks (1.26 um) from its neighbours.
+Each lane's pins face its own band, so no lane's port wiring crosses another lane's band.
+Every pin is 1 um long on the die boundary.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Size
+     - Reason
+   * - halo around every RAM
+     - 2 um, rows cut
+     - room for the router to reach the RAMs' Metal2 pins (372 to 376 a RAM at a mean pitch of 1.9 um)
+   * - RAM rows A and B and each record pair
+     - the whole row or pair, 2 um wider, hard placement blockage
+     - no useful rows in the 5 um gap of a pair or the 20 um gaps of a row
+   * - over the RAMs
+     - Metal1 to Metal4 blocked by the RAM
+     - Metal5 is the only signal layer over a RAM, shared with the RAM straps
+
+The gaps between the RAMs of a row are routing channels of 41 Metal2 and 41 Metal4 tracks each.
+No signal needs to cross a RAM row between x = 450 and 2,598.49 except the clock trunk, because the register bus, the BIST broadcast, scan enable and the resets reach every band from the merge column and the west strip.
+
+Global placement targets 70% density, and the placement run reports a density map per region.
+No region may exceed 70% cell density over its free area, to leave room for the tree, the repair and the hold buffers.
+The free area of the core (core less RAMs) is 6.120 mm2, so the trial's cells fill 49.3% of it on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area before halos (mm2)
+   * - west strip
+     - 0.910
+   * - one lane band, x = 450 to 2,598.49
+     - 0.787
+   * - start-time RAM third of one band
+     - 0.257
+   * - merge column
+     - 1.265
+   * - record buffer channels, all four
+     - 0.472
+   * - output strip
+     - 0.273
+
+Clocking
+--------
+
+Domains and modes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Domain
+     - func, bist
+     - shift, capture
+   * - ``clk_core``
+     - lanes, merge, record buffer, output, core registers, BIST controller, all RAM clock pins
+     - 7.692 ns
+     - 40 ns, and also clocks the fabric domain
+   * - ``hclk``
+     - AHB-Lite slave, fabric side of the register crossing
+     - 20 ns
+     - held low
+   * - ``tck``
+     - TAP controller, rising and falling edges
+     - 50 ns
+     - 50 ns
+
+The clocks are asynchronous to each other.
+In ``shift`` and ``capture`` the TAP holds SCAN_MODE, whose ``test_mode`` output selects ``clk_core`` at the fabric clock mux and bypasses the reset synchronizers.
+``shift`` has ``scan_en`` high and ``capture`` has it low, and both run ``clk_core`` at the 25 MHz tester rate.
+``bist`` clocks as ``func`` while the BIST controller drives the RAM test ports.
+
+Test clock mux, clock gates and lockup latches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric clock mux ``u_fabric_clock_mux`` (sg13g2_mux2_2 in ``bcr_clock_mux``) sits in the merge column beside the AHB-Lite slave.
+It passes ``hclk`` when ``test_mode`` is low and a branch of the core tree when it is high, and adds about 0.33 ns at the slow corner with 50 fF.
+The fabric subtree is built first, and its delay from the mux input is given to the core tree as that sink's insertion, so the fabric registers are balanced with the core registers in ``shift`` and ``capture``.
+
+The predicate registers are clocked through ``bcr_clock_gate`` (sg13g2_slgcp_1), one gate for each register word, which adds about 0.35 ns at the slow corner with 50 fF.
+The tree builder balances gated and ungated sinks, and the gate's test enable opens it whenever ``scan_en`` is high, so gated registers shift.
+
+A lockup latch (sg13g2_dllrq_1) is inserted wherever a chain passes between the core and fabric domains.
+Latches are sinks of the tree like the flops and count in its skew.
+
+Core tree
+~~~~~~~~~
+
+The core tree is rooted at the die middle, core (2,022.24, 1,011.15), on the border of the lane 1 and lane 2 bands.
+It is fed from the ``clk_core`` pin at x = 1,885.66 on the south edge by a trunk that climbs through the lane 3 band, the row B gap and the lane 2 band and turns east to the root, about 1.15 mm.
+From the root the tree spreads into the lane 1 and lane 2 bands and east into the merge and record buffer columns, and it reaches the lane 0 and lane 3 bands through the RAM row gaps, the west strip and the merge column, since no buffer can stand in a RAM row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure
+     - Applies to
+   * - insertion
+     - at most 3.0 ns
+     - every sink, RAM clock pins included, in every mode and corner
+   * - skew
+     - at most 0.6 ns
+     - every flop and latch, in every mode and corner
+   * - RAM clock pins
+     - 0.3 to 0.5 ns earlier than the mean arrival at the flops
+     - A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK of all 18 RAMs (72 pins)
+   * - leaf fan-out
+     - at most 8 sinks
+     - every clock buffer and gate
+   * - port registers
+     - within 0.5 ns of the mean arrival
+     - registers on port paths (sign-off clock check for a design with macros)
+
+The RAM clock pins form their own group for two reasons.
+The 512x32 read data arrives 6.6 ns after the clock at the slow corner, and an early RAM clock gives the read path 0.24 to 0.43 ns more slack (see RAM read paths).
+The RAM inputs hold for up to 1.0 ns after the clock at the slow corner, and the same advance removes that much of the hold delay at every RAM input.
+The advance is kept out of the skew limit, because a 0.4 ns offset inside a 0.6 ns window would leave 0.2 ns for more than 30,000 flops, where trees of this size on the kit spread 0.27 to 0.35 ns.
+
+With at most eight sinks a leaf, the trial's 34,046 flops need at least 4,256 leaf drivers and about 610 more buffers above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion to the farthest sink, slow corner (estimate)
+     - Length
+     - Delay
+   * - trunk, south pin to root
+     - 1.15 mm
+     - 0.57 ns
+   * - root to the north-west end of the west strip
+     - 3.0 mm
+     - 1.50 ns
+   * - branch points and the region tree (two levels)
+     - 
+     - 0.40 ns
+   * - leaf driver with eight sinks
+     - 
+     - 0.20 ns
+   * - total
+     - 
+     - 2.67 ns
+
+The table takes sg13g2_buf_16 repeaters every 500 um on minimum-width wire, which gives about 0.5 ns a mm with the kit's correlated wire figures for clock nets (about 2.5 ohm and 0.15 fF a um).
+The gated predicate registers lie at most about 2.6 mm from the root, and a gate takes the place of one buffer level (0.35 ns against about 0.2 ns), which brings them to about 2.6 ns.
+The estimate leaves about 0.33 ns under the 3.0 ns limit, and the clock script reports insertion for each region with the farthest sinks first.
+
+Scan chains
+~~~~~~~~~~~
+
+The 16 chains are stitched by placement.
+Chain c covers column c mod 8 of the core, one eighth of its width, in the north half (y above 1,011.15) for c below 8 and in the south half otherwise.
+Its ends are pins on that half's edge beside the middle of the column.
+Flops near a column border may join the neighbouring chain, to keep the longest chain within 1.02 times the shortest (about 2,130 flops a chain in the trial).
+The TAP controller's flops are on no chain.
+
+Timing budgets
+--------------
+
+RAM read paths
+~~~~~~~~~~~~~~
+
+Both RAM types are read on port B and their data is captured in flops beside the pins.
+The figures are the kit's Liberty tables at the slow corner (1.08 V, 125 C), at 0.15 ns clock slew on B_CLK and 5 fF on B_DOUT (one sg13g2_sdfrbpq_1 D pin of 2.6 fF and about 15 um of wire).
+The 5% late derate applies to the RAM arc, and the early and late derates apply to a divergent clock branch taken as 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - 256x32
+     - 512x32
+   * - period
+     - 7.692
+     - 7.692
+   * - setup uncertainty
+     - 0.23
+     - 0.23
+   * - B_CLK to B_DOUT, rise (fall 0.11 ns less)
+     - 5.319
+     - 6.613
+   * - with 5% derate
+     - 5.585
+     - 6.944
+   * - wire to the capture flop
+     - 0.01
+     - 0.01
+   * - capture flop setup
+     - 0.33
+     - 0.33
+   * - slack with the RAM clock on time
+     - 1.54
+     - 0.18
+   * - gain from a 0.3 to 0.5 ns advance, 0.95 x advance - 0.10 x 0.5
+     - 0.24 to 0.43
+     - 0.24 to 0.43
+   * - slack with the advance
+     - 1.77 to 1.96
+     - 0.41 to 0.60
+
+At 0.3 ns clock slew and 10 fF the clock-to-output times grow by 0.04 to 0.06 ns.
+The 512x32 path is the reason why the output register and the BIST compare take read data a cycle after capture, never in the read cycle.
+At the fast corner the read data follows the clock by 1.9 to 2.4 ns, far more than the advance plus hold, so the capture flops need no hold delay.
+
+RAM inputs
+~~~~~~~~~~
+
+Address and data inputs of both RAM types hold for 0.89 and 1.00 ns at the slow corner and 0.38 and 0.35 ns at the fast corner (0.15 ns clock slew, 0.1 ns data slew).
+Setup on these pins is negative, and the enables need 0.27 to 0.40 ns, so the advance costs the paths into the RAMs little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold into a RAM (ns)
+     - slow
+     - fast
+   * - launching flop, clock to Q with 5% early derate
+     - 0.37
+     - 0.17
+   * - clock advance after derate
+     - 0.24 to 0.43
+     - 0.24 to 0.43
+   * - hold uncertainty
+     - 0.05
+     - 0.05
+   * - slack on A_DIN before delay cells
+     - -0.44 to -0.25
+     - +0.01 to +0.20
+   * - slack on addresses before delay cells
+     - -0.34 to -0.15
+     - -0.02 to +0.17
+
+Each 256x32 wrapper drives 96 address and data pins of both ports and their test ports, and each 512x32 wrapper 100, so up to about 1,750 pins need one delay cell each at the slow corner (sg13g2_dlygate4sd2_1 or sg13g2_dlygate4sd3_1, 14.5 to 16.3 um2).
+That is 25,000 to 29,000 um2, 0.8 to 1.0% of the trial's cell area and inside the 2% limit on hold buffers (estimate).
+Without the advance each of these pins would need about 0.7 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers.
+The outside delay is what the chip may use, and the block has the rest of the period less the setup uncertainty.
+The minimum outside delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock (ns)
+     - Outside in / out (ns)
+     - Block's share in / out (ns)
+     - Used in / out, slow (ns, estimate)
+   * - west
+     - ``tr_*``, ``trig_flag``
+     - ``clk_core``, 7.692
+     - 3.1 / 2.7
+     - 4.36 / 4.76
+     - 0.9 / 1.0
+   * - east
+     - ``rec_*``
+     - ``clk_core``, 7.692
+     - 3.5 / 3.5
+     - 3.96 / 3.96
+     - 1.6 / 1.0
+   * - south
+     - AHB-Lite
+     - ``hclk``, 20
+     - 8 / 9
+     - 11.4 / 10.4
+     - 2.5 / 1.0
+   * - south
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``, 50
+     - 25 / 20
+     - 23.5 / 3.5 after the falling edge
+     - 0.9 / 1.0
+
+The used figures take an input buffer (0.2 ns), a register next to the pin (setup 0.33 ns, clock to Q 0.41 ns with derate), an output buffer into 30 fF (0.25 ns) and up to 0.3 ns between the register's clock and the mean.
+``rec_ready`` also fans out to the 66 output flops and their beat selection, and ``hsel``, ``htrans`` and ``hready`` decode the next ``hreadyout``, which sets the larger input figures.
+``tdo`` launches on the falling edge of ``tck`` and must reach the pin within 50 - 20 - 1.5 - 25 = 3.5 ns.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+A flag register at the west edge is loaded at edge 9, counting the transfer edge as 0, and the specification allows 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - L0 input register
+     - west strip, beside the pins
+   * - 1
+     - L1 time, bus-clock edge, qualifiers
+     - west strip
+   * - 2
+     - L2 protocol machine, table indices and requests
+     - west strip, requests run up to about 1.8 mm east to the RAM pins
+   * - 3
+     - L3 table read data captured beside the RAM pins
+     - RAM pin edges
+   * - 4
+     - L4 bypass, beat count, field comparators
+     - beside the address and attribute RAMs
+   * - 5
+     - L5 match bits, record assembly, flag launch
+     - between the address and attribute RAMs, x about 1,160
+   * - 6, 7, 8
+     - flag repeaters (one of them spare), match FIFO write at 6
+     - along the band towards the west strip
+   * - 9
+     - flag output register
+     - west strip, beside the pins
+   * - 10, 11
+     - allowed, not used
+     - 
+
+The longest flag path, from the combine at x = 1,160 to a pin at the far end of the lane's quarter, is about 1.5 mm, which repeated logic wire covers in about 1.1 ns at the slow corner (about 0.75 ns a mm with sg13g2_buf_4 every 400 um, estimate).
+One cycle would therefore carry a flag to the edge, and the repeater stages are timing margin.
+An extra stage that the implementation needs takes one of the two spare edges.
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+The standard cells take their supply from Metal1 follow-pin rails (0.44 um, every row).
+TopMetal1 straps run north to south over the whole core, RAMs included, and join the rails through via stacks in every row they cross.
+Over each RAM, Metal5 straps run east to west and cross the RAM's Metal4 supply pins (VDD! and VDDARRAY! on VDD, VSS! on VSS), and every TopMetal1 strap joins the Metal5 straps of its own net beneath it.
+TopMetal1 bars in the north and south margins join every strap, and the taps are pins on these bars.
+
+The two rails cannot both reach their bars on TopMetal1, because the outer rail's straps would cross the inner bar on the same layer.
+VDD has the inner bar at each edge and VSS the outer one.
+VDD straps run on into the inner bar, and each VSS strap stops 2 um short of it, drops to a Metal5 jumper through TopVia1, passes under the bar and rises again to the outer bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Layer
+     - Size
+     - Placement
+   * - follow-pin rails
+     - Metal1
+     - 0.44 um
+     - every row boundary
+   * - straps
+     - TopMetal1
+     - 4 um
+     - 75.6 um apart on each rail, VSS from x = 18.9 and VDD 37.8 um east of each VSS strap, 54 VSS and 53 VDD
+   * - RAM straps
+     - Metal5
+     - 2 um
+     - over every RAM, VDD and VSS alternating every 6 um
+   * - inner bar (VDD)
+     - TopMetal1
+     - 10 um
+     - 6 to 16 um outside the core edge, north and south, the core's width
+   * - outer bar (VSS)
+     - TopMetal1
+     - 10 um
+     - 22 to 32 um outside the core edge, north and south
+   * - jumpers
+     - Metal5
+     - 5.72 um wide, 18.7 um long
+     - under the inner bar at both ends of every VSS strap
+   * - jumper landings
+     - TopVia1
+     - 2 rows of 6 cuts (12) at each end
+     - in the strap stub and in the outer bar's stub
+   * - taps
+     - TopMetal1 pins
+     - 10 x 10 um
+     - five a rail on each edge, centred at 0.1, 0.3, 0.5, 0.7 and 0.9 of the core width
+
+The RAM straps are laid over every RAM by master, so whichever way a RAM is turned some of them cross the periphery VDD! pins (within 47.05 um of the pin edge), the VDDARRAY! pins (beyond 53.41 um) and the VSS! pins.
+They take about a third of the Metal5 tracks over a RAM.
+The straps and bars leave TopMetal1 at about 11% density away from the bars, so the block's fill raises it to the kit's minimum.
+
+Current
+~~~~~~~
+
+The first power estimate is 300 mW, which is 250 mA a rail at 1.2 V.
+The static IR limit is 2% at 1.25 times the heavier of full-rate search and all-RAM self-test.
+Static drop is linear in current, so at the workload's own power the limit is 2% / 1.25 = 1.6%, which is 19.2 mV at 1.2 V.
+Sign-off measures the functional workload, and the grid script scales the drop by the ratio of the self-test run's power to it where that ratio exceeds 1.
+
+From the datasheets' typical figures a RAM access costs 37.73 uW/MHz (256x32) and 47.61 uW/MHz (512x32), so one access a cycle on every RAM at 130 MHz is 96 mW (estimate).
+The self-test holds the lane logic in clear, so the search workload is expected to be the heavier one.
+
+At 1.25 times the estimate a rail carries 312.5 mA, and each of its ten taps 31.3 mA (25 mA at the workload's own power).
+A strap end carries 312.5 / 53 / 2 = 2.95 mA on average, and the jumpers are sized for 8.0 mA, which leaves room for a strap over a region of more than twice the mean density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element at 1.25 x 300 mW
+     - Current
+     - DC limit
+     - Share of limit
+   * - tap pin, TopMetal1 10 um
+     - 31.3 mA
+     - 150 mA (15 mA/um)
+     - 21%
+   * - inner or outer bar beside a tap, each direction
+     - 15.6 mA
+     - 150 mA
+     - 10%
+   * - strap end, TopMetal1 4 um, design current
+     - 8.0 mA
+     - 60 mA
+     - 13%
+   * - jumper, Metal5 5.72 um, design current
+     - 8.0 mA
+     - 11.44 mA (2 mA/um)
+     - 70%
+   * - jumper landing, 12 TopVia1 cuts, design current
+     - 8.0 mA
+     - 16.8 mA (1.4 mA a cut)
+     - 48%
+   * - jumper at the mean strap-end current
+     - 2.95 mA
+     - 11.44 mA
+     - 26%
+
+At 70% of the limits a jumper needs 8.0 / (0.7 x 2) = 5.72 um of Metal5 and 8.0 / (0.7 x 1.4) = 8.2, so 9, TopVia1 cuts at each end.
+Six cuts fit across 5.72 um (0.42 um cuts at 0.84 um pitch, 0.54 um margin), so two rows of six are drawn.
+The technology LEF gives TopVia1's limit as 1.4, and the SG13G2 process specification (section 2.15, Maximum Current Densities, 11 years at 105 C) states it as 1.4 mA a via.
+The grid script checks every segment of the sign-off current report against 70% of these limits, since sign-off itself does not judge current density.
+
+Static drop
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contribution at 300 mW (estimate)
+     - VDD (mV)
+     - VSS (mV)
+   * - bar, tap to the point midway between taps (404 um, 0.85 ohm, 12.5 mA)
+     - 5.3
+     - 5.3
+   * - strap fed from both ends (10.6 ohm, 4.7 mA spread along it)
+     - 6.3
+     - 6.3
+   * - jumpers (0.29 ohm of Metal5 and two landings of 0.33 ohm, 2.4 mA)
+     - 
+     - 2.3
+   * - Metal1 rail and via stack under a strap
+     - 0.3
+     - 0.3
+   * - total
+     - 11.9 (0.99%)
+     - 14.2 (1.18%)
+   * - total with power scaled by the trial's cell area (x 1.26)
+     - 14.9 (1.24%)
+     - 17.8 (1.48%)
+
+Both rails stay under the 19.2 mV limit, with the least margin on VSS.
+The bars are the largest single term, and doubling them to 20 um would take 2.7 mV off both rails for about 23 um more margin at each edge.
+Resistances are the technology LEF's (TopMetal1 0.021 ohm/sq, Metal5 0.103 ohm/sq, TopVia1 4 ohm a cut).
+In the chip the block's drop adds to the drop of the chip's grid up to the taps, and the limit here is the block's share.
+
+TopMetal2
+~~~~~~~~~
+
+The block draws nothing on TopMetal2.
+The grid script fails on any TopMetal2 shape in the block's GDS, so the kit's TM2.bR spacing (5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um) holds inside the block, and the chip's own straps over the block are the chip's to space.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - horizontal
+     - cell pins and follow-pin rails
+   * - Metal2
+     - vertical
+     - signals and clocks, RAM pins, north and south pins
+   * - Metal3
+     - horizontal
+     - signals and clocks, west and east pins
+   * - Metal4
+     - vertical
+     - signals and clocks outside the RAMs
+   * - Metal5
+     - horizontal
+     - signals and clocks (the only signal layer over a RAM), RAM straps, jumpers
+   * - TopMetal1
+     - vertical
+     - straps, edge bars, supply pins
+   * - TopMetal2
+     - horizontal
+     - not used, the chip's
+
+The router takes signals and clocks on Metal2 to Metal5, and cell pins on Metal1 are reached from Metal2.
+The grid uses Metal5 and TopMetal1.
