@@ -396,7 +396,8 @@ AHB-Lite timing
 
 A transfer starts at an address phase with ``hsel``, ``htrans[1]`` and ``hready`` high.
 IDLE and BUSY transfers get a zero-wait OKAY.
-Each access is carried to the core domain and back, and ``hreadyout`` stays low until it completes, about 8 to 12 ``hclk`` cycles.
+Each access is carried to the core domain and back, and ``hreadyout`` stays low until it completes, 6 to 8 ``hclk`` cycles for one access and up to 9 for accesses back to back.
+An access rejected for its ``hsize`` gets one OKAY wait cycle and then the ERROR response.
 An ERROR response takes two cycles, with ``hresp`` high in both and ``hreadyout`` low in the first.
 Accesses complete in order, one at a time.
 Read data is the register's value in the core cycle in which the access is made.
@@ -452,7 +453,8 @@ Self-test
 The March C- self-test runs on all 18 RAMs at core speed and is controlled only through the TAP (``BIST_CTRL``, ``BIST_STATUS``).
 When a run starts, the lane enables are cleared and the lane pipelines, open tenures, match FIFOs, merge and record buffer are held in synchronous clear, with the rest of the configuration kept.
 Records in flight are lost.
-While held, ``tr_ready``, ``rec_valid`` and ``trig_flag`` are low and ``STATUS.self-test running`` is 1.
+From the cycle after the run starts until it ends, ``tr_ready``, ``rec_valid`` and ``trig_flag`` are low and ``STATUS.self-test running`` is 1.
+A record partly drained on the east edge is not completed.
 After the run, software enables the lanes again, and the source restarts all lanes from a common time.
 A run that ends through ``BIST_CTRL`` or a TAP reset leaves the same state.
 The run length, status bits and TAP instructions are in the test logic section of the specification.
