@@ -92,6 +92,48 @@ These rules were checked on the Murphi models described in the model documentati
 The match FIFO has 16 entries.
 ``tr_ready`` is a register, and a lane accepts a record only while its FIFO has room for every record that may be in flight between the port and the FIFO, so that no record stalls after its transfer.
 
+Lane details
+------------
+
+The attribute RAM word holds the attributes in bits 15:0, the index of the last beat in 19:16 and the beat count in 23:20.
+Bits 31:24 are 0.
+
+The match FIFO is a registered head and 15 clock-gated entries.
+A record reaches it at the 7th edge after its transfer, and its count reaches the west edge two edges later.
+``tr_ready`` is loaded high when F + P + R is at most 15, where F is the FIFO count as seen at the west edge, P the transfers over the last 8 edges and R the current ``tr_ready``.
+Ten entries are so reserved for records in flight and six are left for the merge's wait, so at full rate ``tr_ready`` stays high while the FIFO holds 6 records or fewer.
+
+The trigger flag register is loaded at the 9th edge after the transfer: the cycle record at L5 launches the flag, and two repeater stages carry it to the west edge.
+
+``tr_ready`` and ``trig_flag`` are registers and fall one cycle after ``hold`` rises or ``enable`` falls.
+A record transferred in that cycle after ``enable`` falls is taken normally, and one sampled at the edge where ``hold`` is first high is dropped.
+``hold`` restarts the in-order sequence numbers, keeps the time, previous strobes and watermark, and stops watermark updates.
+``idle`` lags the lane by one cycle.
+
+A configuration change during traffic takes effect stage by stage: strobe selects and ``len_pos`` at L1, the protocol at L2 and L4, predicates at L4 and L5.
+Software changes a lane's configuration only while the lane is disabled.
+``ERR_BEAT``, ``ERR_ADDR``, ``CYCLES`` and ``MATCHES`` wrap at 32 bits, ``LANE_CFG`` reads back its defined fields only, and ``OPEN`` counts for the protocol selected.
+``len_pos`` values of 13 to 15 take attribute bits above 15 as 0.
+A record with a delta of 0 is valid.
+
+Merge and output details
+------------------------
+
+The merge keeps two candidate entries a lane and pops a lane's match FIFO whenever it holds fewer than two, so ``head_pop`` depends only on registers.
+Its first stage makes the six pairwise time compares and the twelve watermark compares, and its second reads the taken entry into the record buffer's write register.
+It sustains one record a cycle from one lane.
+A FIFO head that a disabled lane still shows holds the other lanes until it is a candidate.
+
+The record buffer reads a record at the earliest two edges after its write, and keeps three credits for the capture flops, a staging register and the output register.
+``STATUS`` counts a record in the buffer level from the merge output until its last beat leaves the east edge.
+``RECORDS`` counts record buffer writes.
+
+The AHB-Lite slave ignores ``haddr[1:0]`` and treats BUSY as IDLE.
+``hrdata`` keeps the last read value.
+A write is acknowledged two core cycles after it is made, as a read is.
+An access whose acknowledge had crossed before the core reset asserted can still end OKAY.
+The self-test fail flags reach the TAP without synchronizers, because they are steady once the synchronized done is seen.
+
 Internal interfaces
 -------------------
 
