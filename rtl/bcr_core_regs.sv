@@ -47,9 +47,6 @@ module bcr_core_regs #(
   logic        buffer_empty;
   logic        buffer_full;
   logic [31:0] records;
-  logic [15:0] records_low;
-  logic [15:0] records_high;
-  logic        low_full;
   logic [31:0] status_value;
   logic [31:0] local_value;
   logic [31:0] local_q1;
@@ -135,24 +132,13 @@ module bcr_core_regs #(
   assign status_value = {6'd0, buffer_level, 11'd0, buffer_full, buffer_empty, hold, rejected, drained};
 
   // records written into the record buffer; a write clears and wins over a count
-  // The count is kept in two halves, with the carry between them decided a cycle early.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      records_low  <= '0;
-      records_high <= '0;
-      low_full     <= 1'b0;
-    end else if (write_records) begin
-      records_low  <= '0;
-      records_high <= '0;
-      low_full     <= 1'b0;
-    end else if (record_written) begin
-      records_low  <= records_low + 16'd1;
-      records_high <= records_high + 16'(low_full);
-      low_full     <= records_low == 16'hFFFE;
-    end
-  end
-
-  assign records = {records_high, records_low};
+  bcr_event_counter u_records (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (write_records),
+    .count (record_written),
+    .value (records)
+  );
 
   // read data of the global registers
   always_comb begin

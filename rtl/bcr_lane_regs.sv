@@ -141,61 +141,49 @@ module bcr_lane_regs #(
   logic [31:0] cycle_count;
   logic [31:0] match_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      err_beats <= '0;
-    end else if (err_beat_write) begin
-      err_beats <= '0;
-    end else if (count_err_beat) begin
-      err_beats <= err_beats + 32'd1;
-    end
-  end
+  bcr_event_counter u_err_beats (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (err_beat_write),
+    .count (count_err_beat),
+    .value (err_beats)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      err_addrs <= '0;
-    end else if (err_addr_write) begin
-      err_addrs <= '0;
-    end else if (count_err_addr) begin
-      err_addrs <= err_addrs + 32'd1;
-    end
-  end
+  bcr_event_counter u_err_addrs (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (err_addr_write),
+    .count (count_err_addr),
+    .value (err_addrs)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycle_count <= '0;
-    end else if (cycles_write) begin
-      cycle_count <= '0;
-    end else if (count_cycle) begin
-      cycle_count <= cycle_count + 32'd1;
-    end
-  end
+  bcr_event_counter u_cycles (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (cycles_write),
+    .count (count_cycle),
+    .value (cycle_count)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      match_count <= '0;
-    end else if (matches_write) begin
-      match_count <= '0;
-    end else if (count_match) begin
-      match_count <= match_count + 32'd1;
-    end
-  end
+  bcr_event_counter u_matches (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (matches_write),
+    .count (count_match),
+    .value (match_count)
+  );
 
   // predicate hits, saturating
   logic [NPRED-1:0][31:0] hits;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hits <= '0;
-    end else begin
-      for (int p = 0; p < NPRED; p++) begin
-        if (hits_write[p]) begin
-          hits[p] <= '0;
-        end else if (count_hit[p] & ~&hits[p]) begin
-          hits[p] <= hits[p] + 32'd1;
-        end
-      end
-    end
+  for (genvar p = 0; p < NPRED; p++) begin : g_hits
+    bcr_event_counter #(.SATURATE(1'b1)) u_hits (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .clear (hits_write[p]),
+      .count (count_hit[p]),
+      .value (hits[p])
+    );
   end
 
   // read mux
