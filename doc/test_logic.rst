@@ -7,7 +7,7 @@ sequencer for each RAM depth, and a BIST collar (``bcr_bist_collar``) inside
 every RAM wrapper. The TAP runs on ``tck`` and everything else on
 ``clk_core``. The BIST start level crosses into the core domain through a
 two-flop synchronizer (``bcr_sync``), and done crosses back into ``tck`` the
-same way. The fail flags are not synchronized. They are stable while done is
+same way, through a synchronizer inside the TAP controller. The fail flags are not synchronized. They are stable while done is
 high, and the TAP captures them only then.
 
 TAP controller
@@ -66,8 +66,9 @@ first.
 ``test_mode`` is high while SCAN_MODE is the current instruction. It comes
 from a flop in the TAP, so it does not glitch when the instruction changes.
 It selects the test clock at the clock muxes and bypasses the reset
-synchronizers. The TAP flops are the only flops outside the scan chains,
-which keeps ``test_mode`` steady while the chains shift.
+synchronizers. The TAP flops, the done synchronizer among them, are the only
+flops outside the scan chains, which keeps ``test_mode`` steady while the
+chains shift and lets every chain shift on ``clk_core`` alone.
 
 ``tdo`` is launched by a flop on the falling edge of ``tck``. It is a plain
 output with no tri-state control, and it is driven low outside Shift-IR and

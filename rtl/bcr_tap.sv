@@ -7,9 +7,20 @@ module bcr_tap (
 
   output logic        test_mode,
   output logic        bist_run,
-  input  logic        bist_done_sync,
+  input  logic        bist_done,
   input  logic [17:0] bist_fail
 );
+
+  // The synchronizer of the self-test done flag belongs to the TAP controller, so that no tck
+  // flop stands on a scan chain and every chain shifts on clk_core alone.
+  logic bist_done_sync;
+
+  bcr_sync u_done_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (bist_done),
+    .q     (bist_done_sync)
+  );
 
   localparam logic [3:0]  IR_CAPTURE  = 4'b0101;
   localparam logic [3:0]  IDCODE      = 4'b0001;

@@ -401,7 +401,6 @@ module tabouret_bcr #(
   logic        bist_run;
   logic        bist_run_core;
   logic        bist_done;
-  logic        bist_done_tck;
   logic [17:0] bist_fail_status;
 
   bcr_tap u_tap (
@@ -412,7 +411,7 @@ module tabouret_bcr #(
     .tdo            (tdo),
     .test_mode      (test_mode),
     .bist_run       (bist_run),
-    .bist_done_sync (bist_done_tck),
+    .bist_done      (bist_done),
     .bist_fail      (bist_fail_status)
   );
 
@@ -421,13 +420,6 @@ module tabouret_bcr #(
     .rst_n (core_rst_n),
     .d     (bist_run),
     .q     (bist_run_core)
-  );
-
-  bcr_sync u_bist_done_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     (bist_done),
-    .q     (bist_done_tck)
   );
 
   // fail flags are steady once done is seen in the tck domain
