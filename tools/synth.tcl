@@ -30,7 +30,8 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter NPRED=$::env(NPRED) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize
+# inner stages, which guide the equivalence check
+synthesize -stages $out/stages
 
 write_netlist $out/$top.v
 report_results > $out/results.txt
