@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hold a floorplanned or placed layout, and the flow's settings, to the floorplan targets.
+"""Hold a floorplanned, placed or routed layout, and the flow's settings, to the floorplan targets.
 
-usage: check_floorplan.py STAGE_DIR [--placed]
+usage: check_floorplan.py STAGE_DIR [--placed | --final]
 
 STAGE_DIR holds the stage's DEF (tabouret_bcr.def) and, after the floorplan, its pin list (pin_order.tsv). The
 kit's LEF files are found from PLATFORM_DIR, SRAM_DIR and RAM_MASTERS, as the flow finds them. Every failed
@@ -228,7 +228,8 @@ def main(argv):
     if len(argv) < 2:
         sys.exit(__doc__)
     stage = pathlib.Path(argv[1])
-    placed = "--placed" in argv[2:]
+    final = "--final" in argv[2:]
+    placed = "--placed" in argv[2:] or final
     failures = Failures()
 
     platform = os.environ.get("PLATFORM_DIR")
@@ -386,6 +387,8 @@ def main(argv):
     high_nets = {layer for layer in layout["net_layers"] if layer in LAYERS
                  and LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER)}
     failures.check(not high_nets, f"signal wires on {' '.join(sorted(high_nets))}")
+    if final:
+        failures.check(layout["net_layers"] & set(LAYERS), "the layout has no routed signal wire")
     failures.check("TopMetal2" not in layout["special_layers"], "the grid draws on TopMetal2")
 
     # scan chains, stitched after global placement
