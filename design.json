@@ -83,6 +83,7 @@
       "+test=inorder",
       "+test=predicates",
       "+test=merge",
+      "+test=wrap",
       "+test=output",
       "+test=ahb",
       "+test=resets",
