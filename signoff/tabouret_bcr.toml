@@ -159,3 +159,14 @@ output_ns = [0.0, 9.0]
 
 [power]
 workload = "test=workload"
+
+# coverage
+[[coverage.exclude]]
+module = "bcr_ahb_slave"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of its type, from reset and from the next-state logic, so the two spare codes never occur"
+
+[[coverage.exclude]]
+module = "bcr_bist_ctrl"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of its type, from reset and from the next-state logic, so the two spare codes never occur"

@@ -129,6 +129,7 @@ module bcr_tb;
   lane_model model [LANES];
   lane_agent agent [LANES];
   record_fifo expect_q [LANES];
+  record_fifo made_log [LANES];
   edge_fifo flag_q [FLAGS];
   bit [3:0] enabled = 0;
   bit monitor_on = 0;
@@ -156,6 +157,7 @@ module bcr_tb;
   bit step_live = 0;
   longint offered [LANES];
   longint accepted [LANES];
+  longint refused = 0;
   longint first_offer = -1;
   longint last_transfer = 0;
   bit garbage_idle = 0;
@@ -177,6 +179,7 @@ module bcr_tb;
     cycle_t made [$];
     model[k].take(r, made);
     foreach (made[i]) begin
+      made_log[k].put(made[i]);
       if (made[i].match != 0) begin
         expect_q[k].put(made[i]);
         for (int p = 0; p < NPRED; p++) begin
@@ -213,6 +216,26 @@ module bcr_tb;
     end
   endfunction
 
+  // tr_ready of one lane against the credit rule, while the count of its match FIFO is known and steady
+  int credit_lane = -1;
+  int credit_fifo = 0;
+  bit [7:0] credit_history = 0;
+  bit credit_armed = 0;
+  bit credit_expect = 0;
+  longint credit_refusals = 0;
+
+  function automatic void credit_step(bit moved);
+    bit ready = tr_ready[credit_lane] === 1'b1;
+    if (credit_armed && ready != credit_expect) begin
+      fail($sformatf("tr_ready[%0d] is %b with %0d records in the match FIFO and %0d transfers over the last 8 edges, expected %b",
+                     credit_lane, ready, credit_fifo, $countones(credit_history), credit_expect));
+    end
+    if (!ready) credit_refusals++;
+    credit_expect = credit_fifo + $countones(credit_history) + int'(ready) <= 15;
+    credit_armed = 1;
+    credit_history = {credit_history[6:0], moved};
+  endfunction
+
   always @(negedge clk_core) begin : feeder
     bit [3:0] moved;
     moved = 0;
@@ -242,8 +265,9 @@ module bcr_tb;
           moved[k] = 1;
           last_transfer = cyc + 1;
           take(k, step_now.record[k], cyc + 1);
-        end else if (tr_ready[k] !== 1'b0 && monitor_on) begin
-          fail($sformatf("tr_ready[%0d] unknown", k));
+        end else begin
+          refused++;
+          if (tr_ready[k] !== 1'b0 && monitor_on) fail($sformatf("tr_ready[%0d] unknown", k));
         end
       end else begin
         tr_valid[k] = 1'b0;
@@ -251,6 +275,7 @@ module bcr_tb;
       end
     end
     if (monitor_on) source_rules(moved, cyc + 1);
+    if (credit_lane >= 0) credit_step(moved[credit_lane]);
   end
 
   function automatic void feed_abort();
@@ -290,6 +315,7 @@ module bcr_tb;
 
   // record output
   int ready_mode = 1;
+  int beat_allowance = 0;
   int beat_index = 0;
   bit [191:0] assembly;
   bit last_valid = 0;
@@ -334,6 +360,7 @@ module bcr_tb;
       0: ready = 1'b0;
       2: ready = !rec_ready;
       3: ready = chance(500);
+      4: ready = beat_allowance > 0;
       default: ready = 1'b1;
     endcase
     rec_ready = ready;
@@ -351,6 +378,7 @@ module bcr_tb;
           assembly[64 * beat_index +: 64] = rec_data;
           beat_index++;
           beats_moved++;
+          if (ready_mode == 4) beat_allowance--;
           if (beat_index == 3) begin
             beat_index = 0;
             check_record(assembly);
@@ -509,7 +537,7 @@ module bcr_tb;
     int offset = int'(addr[11:0]);
     int field;
     if (k < 0 || k >= LANES) return 0;
-    if (offset == 0) return 32'h000F_7771;
+    if (offset == 0) return 32'h000F_7773;
     if (offset < 'h100) return 0;
     if ((offset - 'h100) / 'h40 >= NPRED) return 0;
     field = (offset - 'h100) % 'h40;
@@ -782,9 +810,10 @@ module bcr_tb;
       end
     endtask
 
-    task configure_lane(int k, bit split, int clock_line, int address_line, int data_line, int len_pos);
+    task configure_lane(int k, bit split, int clock_line, int address_line, int data_line, int len_pos, bit both_edges = 0);
       lane_cfg_t c;
       c.split = split;
+      c.both_edges = both_edges;
       c.clock_line = clock_line;
       c.address_line = address_line;
       c.data_line = data_line;
@@ -892,11 +921,12 @@ module bcr_tb;
       check_agents();
     endfunction
 
-    task wait_fed();
+    // the record buffer drains in far less than 20,000 cycles, so a source held that long is stuck
+    task wait_fed(int backlog = 0);
       longint start = cyc;
-      while (step_live || step_q.size() > 0) begin
+      while (step_q.size() > backlog || (backlog == 0 && step_live)) begin
         @(posedge clk_core);
-        if (cyc - start > 400000) begin
+        if (cyc - start > 20000 && cyc - last_transfer > 20000) begin
           fail($sformatf("source stuck: %0d steps left, tr_ready %b, tr_valid %b", step_q.size(), tr_ready, tr_valid));
           break;
         end
@@ -908,7 +938,7 @@ module bcr_tb;
         int chunk = n > 256 ? 256 : n;
         gen_steps(chunk, lanes, budget_on);
         n -= chunk;
-        while (step_q.size() > 64) @(posedge clk_core);
+        wait_fed(64);
       end
     endtask
 
@@ -938,18 +968,20 @@ module bcr_tb;
       step_t st = '0;
       bit need_fall = 0;
       for (int k = 0; k < LANES; k++) begin
-        if (focus[k] && agent[k].clock_level) need_fall = 1;
+        if (focus[k] && agent[k].clock_level && !agent[k].cfg.both_edges) need_fall = 1;
       end
       if (need_fall) quiet_step(lanes, gap > 0 ? 0 : 1 + below(4));
       // one build call for every lane, since the simulator evaluated both arms of an if that assigned one target
       for (int k = 0; k < LANES; k++) begin
         bit [63:0] data;
         bit on;
+        bit level;
         if (!lanes[k]) continue;
         data = rand64();
         data[63:56] = MATCH_MARK;
         on = focus[k];
-        st.record[k] = agent[k].build(base_time, on, on && (kind == 1 || kind == 3), on && kind >= 2, 8'(tag), beats, rand32(), data);
+        level = on ? agent[k].edge_level() : agent[k].still_level();
+        st.record[k] = agent[k].build(base_time, level, on && (kind == 1 || kind == 3), on && kind >= 2, 8'(tag), beats, rand32(), data);
         st.present[k] = 1;
       end
       base_time += 32'(gap > 0 ? gap : 1 + below(6));
@@ -957,19 +989,123 @@ module bcr_tb;
       check_agents();
     endfunction
 
-    // qualifiers on a record that holds the bus clock high, which is not an edge
+    // qualifiers on a record that holds the bus clock level, which is not an edge
     function void held_clock(bit [3:0] lanes, bit [3:0] focus, int tag);
       step_t st = '0;
       for (int k = 0; k < LANES; k++) begin
         bit on;
+        bit level;
         if (!lanes[k]) continue;
-        on = focus[k] && agent[k].clock_level;
-        st.record[k] = agent[k].build(base_time, on, on, on, 8'(tag), 1, rand32(), rand64());
+        on = focus[k] && (agent[k].clock_level || agent[k].cfg.both_edges);
+        level = agent[k].cfg.both_edges ? agent[k].clock_level : on;
+        st.record[k] = agent[k].build(base_time, level, on, on, 8'(tag), 1, rand32(), rand64());
         st.present[k] = 1;
       end
       base_time += 32'(1 + below(6));
       step_q.push_back(st);
     endfunction
+
+    // one core cycle a token, as the model documentation writes them: A(t,n), D(t) and AD(t,n) on the
+    // split bus, A(n), D and AD(n) on the in-order bus, - for a record without a bus-clock edge and . for no record
+    function void play(bit [3:0] lanes, bit [3:0] focus, string text);
+      int i = 0;
+      bit split = 0;
+      for (int k = 0; k < LANES; k++) begin
+        if (focus[k]) split = agent[k].cfg.split;
+      end
+      while (i < text.len()) begin
+        string name = "";
+        int numbers [$];
+        int kind;
+        int tag;
+        int beats;
+        if (text[i] == " " || text[i] == ",") begin
+          i++;
+          continue;
+        end
+        while (i < text.len() && text[i] inside {"A", "D", "-", "."}) begin
+          name = {name, text.substr(i, i)};
+          i++;
+        end
+        if (i < text.len() && text[i] == "(") begin
+          int value = 0;
+          i++;
+          while (i < text.len() && text[i] != ")") begin
+            if (text[i] == ",") begin
+              numbers.push_back(value);
+              value = 0;
+            end else begin
+              value = value * 10 + int'(text[i] - "0");
+            end
+            i++;
+          end
+          numbers.push_back(value);
+          i++;
+        end
+
+        if (name == "-") begin
+          quiet_step(lanes, 1);
+          continue;
+        end
+        if (name == ".") begin
+          step_q.push_back('0);
+          continue;
+        end
+        case (name)
+          "A": kind = 1;
+          "D": kind = 2;
+          "AD": kind = 3;
+          default: begin
+            fail($sformatf("stimulus: no record named %s in %s", name, text));
+            return;
+          end
+        endcase
+        tag = (split && numbers.size() > 0) ? numbers[0] : 0;
+        beats = 0;
+        if (kind != 2) beats = split ? numbers[1] : numbers[0];
+        directed(lanes, focus, kind, tag, beats, 1);
+        for (int k = 0; k < LANES; k++) begin
+          bit [15:0] attributes = step_q[step_q.size() - 1].record[k][127:112];
+          if (focus[k] && kind != 2 && beats_of(attributes, agent[k].cfg.len_pos) != beats) begin
+            fail($sformatf("stimulus: lane %0d cannot code %0d beats in %s", k, beats, text));
+          end
+        end
+      end
+    endfunction
+
+    // a sequence from the enable on, with the cycle records and errors it must give on each lane in focus;
+    // made lists each cycle record as beat/expected beats
+    task sequence_case(bit [3:0] focus, string text, int beat_errors, int address_errors, int open, string made);
+      int unsigned beat_before [LANES];
+      int unsigned address_before [LANES];
+      longint refused_before;
+      start_lanes(4'hF);
+      for (int k = 0; k < LANES; k++) begin
+        made_log[k].clear();
+        beat_before[k] = model[k].err_beat;
+        address_before[k] = model[k].err_addr;
+      end
+      refused_before = refused;
+      play(4'hF, focus, text);
+      settle();
+      if (refused != refused_before) fail($sformatf("%s: a lane refused a record, so the records were not in consecutive cycles", text));
+      for (int k = 0; k < LANES; k++) begin
+        string got = "";
+        if (!focus[k]) continue;
+        for (int i = 0; i < made_log[k].size(); i++) begin
+          cycle_t c = made_log[k].at(i);
+          got = {got, i > 0 ? " " : "", $sformatf("%0d/%0d", c.beat, beats_of(c.attributes, model[k].cfg.len_pos))};
+        end
+        if (got != made || model[k].err_beat - beat_before[k] != 32'(beat_errors)
+            || model[k].err_addr - address_before[k] != 32'(address_errors) || model[k].open_count() != open) begin
+          fail($sformatf("model on lane %0d for %s: cycle records %s, %0d ERR_BEAT, %0d ERR_ADDR, %0d open; the documentation gives %s, %0d, %0d, %0d",
+                         k, text, got, model[k].err_beat - beat_before[k], model[k].err_addr - address_before[k], model[k].open_count(),
+                         made, beat_errors, address_errors, open));
+        end
+      end
+      check_counters(1'b0);
+      flush();
+    endtask
 
     // checks at rest
     task settle();
@@ -1202,11 +1338,11 @@ module bcr_tb;
     endtask
 
     // lane set-ups
-    task mixed_lanes();
-      configure_lane(0, 1'b1, 0, 1, 2, 12);
-      configure_lane(1, 1'b0, 3, 4, 5, 0);
-      configure_lane(2, 1'b1, 7, 6, 5, 8);
-      configure_lane(3, 1'b0, 1, 0, 2, 4);
+    task mixed_lanes(bit both_edges = 0);
+      configure_lane(0, 1'b1, 0, 1, 2, 12, both_edges);
+      configure_lane(1, 1'b0, 3, 4, 5, 0, both_edges);
+      configure_lane(2, 1'b1, 7, 6, 5, 8, both_edges);
+      configure_lane(3, 1'b0, 1, 0, 2, 4, both_edges);
     endtask
 
     task marker_predicates(bit mixed);
@@ -1248,6 +1384,38 @@ module bcr_tb;
       finish_traffic(1'b1);
       note($sformatf("%0d records, %0d flags", records_out, flags_seen));
       if (accept < 1000) fail($sformatf("lanes accepted %0d records per thousand offered at full rate", accept));
+    endtask
+
+    // every record out and the lanes still enabled
+    task expect_drained_enabled();
+      bit [31:0] status;
+      core_cycles(4);
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_DRAINED] || !status[STATUS_EMPTY] || status[25:16] != 0) begin
+        fail($sformatf("STATUS %h with the lanes enabled and every record out, expected drained, empty, level 0", status));
+      end
+    endtask
+
+    // lanes on both edges, with the beat count clear of the tag and of the strobes in use
+    task edge_lanes(bit split);
+      configure_lane(0, split, 0, 1, 2, 12, 1'b1);
+      configure_lane(1, split, 7, 6, 5, 8, 1'b1);
+      configure_lane(2, split, 3, 0, 1, 12, 1'b1);
+      configure_lane(3, split, 4, 6, 7, 8, 1'b1);
+    endtask
+
+    // the story on each lane alone, which takes every record at once
+    task full_rate_stories(bit split);
+      reset_figures();
+      for (int i = 0; i < LANES; i++) begin
+        if (split) split_story(4'hF, 4'(1 << i));
+        else inorder_story(4'hF, 4'(1 << i));
+        quiet_step(4'hF, 1);
+        wait_fed();
+        wait_records(20000);
+        expect_drained_enabled();
+      end
+      if (accept_permille() < 1000) fail($sformatf("one lane at a time on both edges: %0d per thousand accepted", accept_permille()));
     endtask
 
     // run: split-transaction bus
@@ -1329,7 +1497,36 @@ module bcr_tb;
       wait_fed();
       finish_traffic(1'b1);
 
-      // random traffic with errors, every cycle record visible
+      // every change of the bus clock is an edge, so the stories run at one edge a record
+      edge_lanes(1'b1);
+      start_lanes(4'hF);
+      full_rate_stories(1'b1);
+      split_story(4'hF, 4'hF);
+      wait_fed();
+      finish_traffic(1'b1);
+
+      // sequences from the lane models, one record a cycle
+      sequence_case(4'hF, "A(0,1), D(0), A(0,1)", 0, 0, 1, "0/1");
+      sequence_case(4'hF, "A(0,1), D(0), D(0)", 1, 0, 0, "0/1");
+      sequence_case(4'hF, "A(0,2), AD(0,1), D(0)", 1, 1, 0, "0/1");
+      sequence_case(4'hF, "A(0,1), -, A(0,1)", 0, 1, 1, "");
+      sequence_case(4'hF, "A(0,1), ., A(0,1)", 0, 1, 1, "");
+      sequence_case(4'hF, "A(0,1), A(0,1)", 0, 1, 1, "");
+      sequence_case(4'hF, "A(0,1), -, D(0)", 0, 0, 0, "0/1");
+      sequence_case(4'hF, "A(0,1), ., D(0)", 0, 0, 0, "0/1");
+      sequence_case(4'hF, "A(0,1), A(0,2), D(0), A(0,1), D(0)", 0, 2, 0, "0/2 0/1");
+      sequence_case(4'hF, "A(0,2), A(0,1), D(0), D(0)", 1, 1, 0, "0/1");
+      sequence_case(4'hF, "A(0,2), D(0), -, A(1,1)", 0, 0, 2, "0/2");
+      sequence_case(4'hF, "A(0,2), D(0), D(0)", 0, 0, 0, "0/2 1/2");
+      sequence_case(4'hF, "A(0,1), A(1,1), D(0)", 0, 0, 1, "0/1");
+      sequence_case(4'hF, "AD(0,1), AD(0,1), D(0)", 1, 0, 0, "0/1 0/1");
+      sequence_case(4'hF, "A(0,2), A(1,2), D(0), D(1), D(0), D(1)", 0, 0, 0, "0/2 0/2 1/2 1/2");
+
+      // random traffic with errors, every cycle record visible, two lanes on both edges
+      configure_lane(0, 1'b1, 0, 1, 2, 12);
+      configure_lane(1, 1'b1, 7, 6, 5, 8, 1'b1);
+      configure_lane(2, 1'b1, 1, 3, 2, 12);
+      configure_lane(3, 1'b1, 6, 4, 5, 2, 1'b1);
       start_lanes(4'hF);
       k.edge_permille = 700;
       k.error_permille = 40;
@@ -1397,8 +1594,16 @@ module bcr_tb;
       directed(lanes, focus, 2, 0, 0, 1);
     endtask
 
-    // sixteen open tenures, one address too many, then OPEN and the drain
+    // sixteen open tenures and addresses too many, then a record whose beat makes room for its own address
     task inorder_limit(bit [3:0] lanes, bit [3:0] focus);
+      bit [7:0] first [LANES];
+      int unsigned address_before [LANES];
+      wait_fed();
+      for (int k = 0; k < LANES; k++) begin
+        first[k] = model[k].next_seq;
+        address_before[k] = model[k].err_addr;
+        if (focus[k] && model[k].open_count() != 0) fail($sformatf("stimulus: lane %0d has tenures open before the limit case", k));
+      end
       for (int i = 0; i < 16; i++) directed(lanes, focus, 1, 0, 1 + i % 3);
       directed(lanes, focus, 1, 0, 1);
       directed(lanes, focus, 1, 0, 5);
@@ -1409,7 +1614,26 @@ module bcr_tb;
           reg_expect(lane_reg(k, REG_ERR_ADDR), model[k].err_addr, $sformatf("lane %0d ERR_ADDR", k));
         end
       end
-      repeat (32) directed(lanes, focus, 2, 0, 0);
+
+      // the beat closes the oldest, a tenure of one beat, so the address is taken
+      directed(lanes, focus, 3, 0, 2);
+      // the beat leaves the oldest open, so the address is dropped
+      directed(lanes, focus, 3, 0, 1);
+      directed(lanes, focus, 2, 0, 0);
+      directed(lanes, focus, 1, 0, 1);
+      settle();
+      for (int k = 0; k < LANES; k++) begin
+        if (!focus[k]) continue;
+        if (model[k].err_addr - address_before[k] != 3) fail($sformatf("model on lane %0d: %0d addresses dropped at the limit, 3 expected", k, model[k].err_addr - address_before[k]));
+        // dropped addresses take no sequence number, so the open tenures are numbered 2 to 17 from the first
+        for (int i = 0; i < model[k].open_count(); i++) begin
+          if (model[k].open_seq(i) != 8'(first[k] + 2 + i)) fail($sformatf("model on lane %0d: open tenure %0d numbered %0d", k, i, model[k].open_seq(i) - first[k]));
+        end
+        if (model[k].open_count() != 16) fail($sformatf("model on lane %0d: %0d tenures open at the limit", k, model[k].open_count()));
+        reg_expect(lane_reg(k, REG_OPEN), 32'd16, $sformatf("lane %0d OPEN after the beat made room", k));
+        reg_expect(lane_reg(k, REG_ERR_ADDR), model[k].err_addr, $sformatf("lane %0d ERR_ADDR after the beat made room", k));
+      end
+      repeat (36) directed(lanes, focus, 2, 0, 0);
     endtask
 
     task test_inorder();
@@ -1430,7 +1654,28 @@ module bcr_tb;
       wait_fed();
       finish_traffic(1'b1);
 
-      // random traffic with errors, sequence numbers wrap
+      // both edges
+      edge_lanes(1'b0);
+      start_lanes(4'hF);
+      full_rate_stories(1'b0);
+      inorder_story(4'hF, 4'hF);
+      inorder_limit(4'hF, 4'hF);
+      wait_fed();
+      finish_traffic(1'b1);
+
+      sequence_case(4'hF, "A(1), -, D", 0, 0, 0, "0/1");
+      sequence_case(4'hF, "A(1), ., D", 0, 0, 0, "0/1");
+      sequence_case(4'hF, "A(1), AD(1)", 0, 0, 1, "0/1");
+      sequence_case(4'hF, "A(1), D", 0, 0, 0, "0/1");
+      sequence_case(4'hF, "AD(1)", 1, 0, 1, "");
+      sequence_case(4'hF, "A(1), A(2), D, D, D", 0, 0, 0, "0/1 0/2 1/2");
+      sequence_case(4'hF, "A(2), AD(1), D, D", 0, 0, 0, "0/2 1/2 0/1");
+
+      // random traffic with errors, sequence numbers wrap, two lanes on both edges
+      configure_lane(0, 1'b0, 0, 1, 2, 12);
+      configure_lane(1, 1'b0, 7, 6, 5, 8, 1'b1);
+      configure_lane(2, 1'b0, 1, 3, 2, 0);
+      configure_lane(3, 1'b0, 6, 4, 5, 3, 1'b1);
       start_lanes(4'hF);
       k.edge_permille = 800;
       k.error_permille = 30;
@@ -1653,12 +1898,68 @@ module bcr_tb;
     endtask
 
     // run: lane times past 0xFFFFFFFF
+    // Every lane counts on every other record, so that each counter also waits at 0xFFFF. The split lanes
+    // alternate an address on an open tag, with its first beat, and a beat on a free tag. In-order lane 1
+    // alternates both qualifiers with nothing open and a beat, and lane 3 keeps 16 tenures open and sends
+    // both qualifiers.
+    task count_steps(int n, int gap);
+      int sent = 0;
+      int busy_tag [LANES];
+      int free_tag [LANES];
+      for (int k = 0; k < LANES; k++) begin
+        busy_tag[k] = agent[k].pick_tag(1'b0);
+        free_tag[k] = agent[k].pick_tag(1'b0);
+        while (free_tag[k] == busy_tag[k]) free_tag[k] = agent[k].pick_tag(1'b0);
+      end
+      while (sent < n) begin
+        for (int s = 0; s < 256 && sent < n; s++) begin
+          step_t st = '0;
+          for (int k = 0; k < LANES; k++) begin
+            bit even = sent % 2 == 0;
+            bit address_phase;
+            bit data_phase = 1;
+            int tag = 0;
+            int beats = 1;
+            bit [63:0] data = {~MATCH_MARK, 56'(rand64())};
+            if (agent[k].cfg.split) begin
+              address_phase = even;
+              tag = even ? busy_tag[k] : free_tag[k];
+              beats = 2;
+            end else if (k == 1) begin
+              address_phase = even;
+            end else begin
+              address_phase = 1;
+              data_phase = sent >= 16;
+              beats = 16;
+            end
+            st.record[k] = agent[k].build(base_time, agent[k].edge_level(), address_phase, data_phase, 8'(tag), beats, rand32(), data);
+            st.present[k] = 1;
+          end
+          base_time += 32'(gap);
+          step_q.push_back(st);
+          sent++;
+        end
+        check_agents();
+        wait_fed(64);
+      end
+    endtask
+
     task test_wrap();
       knobs_t k;
-      mixed_lanes();
+      mixed_lanes(1'b1);
       marker_predicates(1'b0);
       ready_mode = 1;
       start_lanes(4'hF);
+
+      // counters past 0xFFFF, on lanes that take an edge in every record
+      count_steps(131200, 32000);
+      quiet_step(4'hF, 1);
+      settle();
+      for (int i = 0; i < LANES; i++) begin
+        note($sformatf("lane %0d counts %0d ERR_BEAT, %0d ERR_ADDR, %0d CYCLES", i, model[i].err_beat, model[i].err_addr, model[i].cycles));
+      end
+      check_counters(1'b0);
+
       k = default_knobs();
       k.match_permille = 300;
       set_knobs(k);
@@ -1667,14 +1968,7 @@ module bcr_tb;
       run_steps(200, 4'hF, 1'b1);
 
       // the times run up to the wrap, with a tenure that spans it
-      k = default_knobs();
-      k.edge_permille = 0;
-      set_knobs(k);
-      equal_times = 1;
-      gap_min = 65535;
-      gap_max = 65535;
-      run_steps(65534, 4'hF, 1'b0);
-      equal_times = 0;
+      advance(4'hF, 64'h1_0000_0000 - 400000 - 64'(base_time));
       k = default_knobs();
       k.match_permille = 300;
       set_knobs(k);
@@ -1777,6 +2071,56 @@ module bcr_tb;
       note($sformatf("300 beats in %0d cycles with rec_ready high", cyc - start));
       if (cyc - start > 304) fail($sformatf("300 beats took %0d cycles with rec_ready high", cyc - start));
       finish_traffic(1'b0);
+
+      // one lane alone, every beat matching, stops with the buffer, its two merge candidates and its match FIFO full
+      ready_mode = 0;
+      start_lanes(4'b0001);
+      for (int n = 0; n < 40; n++) begin
+        directed(4'b0001, 4'b0001, 1, 8'h20, 16);
+        repeat (16) directed(4'b0001, 4'b0001, 2, 8'h20, 0);
+      end
+      start = cyc;
+      last_transfer = cyc;
+      while (cyc - last_transfer < 100) begin
+        @(posedge clk_core);
+        if (cyc - start > 20000) begin
+          fail("lane 0 alone never stalled with rec_ready low");
+          break;
+        end
+      end
+      feed_abort();
+      note($sformatf("lane 0 alone holds %0d records", pending_records()));
+      if (pending_records() != 512 + 2 + 16) fail($sformatf("lane 0 alone stopped with %0d records held, expected 530", pending_records()));
+
+      // ten records out leave six in the match FIFO, which still lets the lane take a record every cycle
+      beat_allowance = 30;
+      ready_mode = 4;
+      core_cycles(200);
+      if (beat_allowance != 0) fail($sformatf("%0d of 30 allowed beats did not move", beat_allowance));
+      credit_watch(6);
+      if (credit_refusals != 0) fail($sformatf("six records in the match FIFO: %0d records refused at full rate", credit_refusals));
+      // a seventh stops the lane once in nine cycles
+      directed(4'b0001, 4'b0001, 1, 8'h21, 1);
+      directed(4'b0001, 4'b0001, 2, 8'h21, 0);
+      wait_fed();
+      core_cycles(12);
+      credit_watch(7);
+      note($sformatf("seven records in the match FIFO: %0d refusals", credit_refusals));
+      if (credit_refusals == 0) fail("seven records in the match FIFO and no record refused at full rate");
+      ready_mode = 1;
+      flush();
+    endtask
+
+    // records without a bus cycle at full rate on lane 0, with tr_ready checked in every cycle
+    task credit_watch(int fifo);
+      credit_fifo = fifo;
+      credit_armed = 0;
+      credit_history = 0;
+      credit_refusals = 0;
+      credit_lane = 0;
+      for (int n = 0; n < 60; n++) quiet_step(4'b0001, 1);
+      wait_fed();
+      credit_lane = -1;
     endtask
 
     // run: ahb slave
@@ -2000,6 +2344,38 @@ module bcr_tb;
       end
     endtask
 
+    // a core reset pulse a given time after the address phase of the first of two accesses back to back
+    task reset_in_pair(realtime offset);
+      bit [15:0] first = pred_reg(3, 2, REG_ADDR_VALUE);
+      bit [15:0] second = pred_reg(3, 3, REG_ADDR_MASK);
+      ahb_rsp_t rsp [2];
+      int id [2];
+      realtime asserted;
+      @(posedge hclk);
+      id[0] = ahb_push(1'b1, first, 32'h1357_9BDF, 3'd2, 2'b10, 1'b1);
+      id[1] = ahb_push(1'b0, second, 0, 3'd2, 2'b10, 1'b1);
+      @(posedge hclk);
+      #(offset);
+      asserted = $realtime;
+      fork
+        core_reset(200.0);
+        begin
+          ahb_wait(id[0], rsp[0]);
+          ahb_wait(id[1], rsp[1]);
+        end
+      join
+      fork
+        after_core_reset();
+        after_release();
+      join
+      for (int i = 0; i < 2; i++) begin
+        if (!rsp[i].error && rsp[i].done_at > asserted + 60.0) begin
+          fail($sformatf("access %0d of a pair got OKAY across rst_core_n %0.1f ns after the first address phase", i, offset));
+        end
+      end
+      reg_expect(first, 0, "register written in a pair cut by rst_core_n");
+    endtask
+
     task test_resets();
       bit [31:0] value;
       bit [63:0] captured;
@@ -2098,6 +2474,9 @@ module bcr_tb;
           for (int t = 0; t < span; t += 7) reset_in_handshake(core == 1, write == 1, t + below(3000) / 1000.0);
         end
       end
+
+      // and through the second of two accesses back to back
+      for (int t = 100; t < 330; t += 7) reset_in_pair(t + below(3000) / 1000.0);
 
       // the TAP runs on through a longer core reset
       fork
@@ -2328,6 +2707,32 @@ module bcr_tb;
       start_lanes(4'hF);
       run_steps(300, 4'hF, 1'b1);
       finish_traffic(1'b0);
+
+      // start bits cleared by trst_n a few core cycles after they were set, so that runs end in their first cycles
+      for (int t = 0; t < 24; t++) begin
+        bit [31:0] value;
+        tap_instruction(IR_BIST_CTRL);
+        tap_clock(1'b1, 1'b0, previous);
+        tap_clock(1'b0, 1'b0, previous);
+        tap_clock(1'b0, 1'b0, previous);
+        tap_clock(1'b1, 1'b1, previous);
+        tap_clock(1'b1, 1'b0, previous);
+        #(20.0 + 1.7 * t);
+        tap_reset_pin(1'b0);
+        tap_state = TLR;
+        #100.0;
+        tap_reset_pin(1'b1);
+        core_cycles(20);
+        reg_read(REG_STATUS, value);
+        if (value[STATUS_BIST]) fail($sformatf("self-test running after a start bit cleared %0.1f ns into Update-DR", 20.0 + 1.7 * t));
+        tap_clock(1'b0, 1'b0, previous);
+        bist_status(status);
+        if (status !== 0) fail($sformatf("BIST_STATUS %b after a run cut short", status));
+      end
+      bist_end();
+      start_lanes(4'hF);
+      run_steps(200, 4'hF, 1'b1);
+      finish_traffic(1'b0);
     endtask
 
     // run: tap
@@ -2366,18 +2771,27 @@ module bcr_tb;
       end
 
       // SCAN_MODE selected, shifted and left, with the fabric side on the test clock meanwhile
+      pattern = rand64();
+      reg_write(pred_reg(0, 1, REG_ADDR_VALUE), pattern[31:0]);
       ahb_check = 0;
       tap_instruction(IR_SCAN_MODE);
-      pattern = rand64();
       tap_dr(pattern, 20, captured);
       if (captured[19:0] !== {pattern[18:0], 1'b0}) fail($sformatf("SCAN_MODE register is not one bit: %h", captured[19:0]));
-      core_cycles(20);
+      // The slave runs on clk_core and may take the write more than once, and sample hwdata before this master
+      // drives it again, so hwdata already holds the value from the write above.
+      begin
+        ahb_rsp_t rsp;
+        ahb_access(1'b1, pred_reg(0, 2, REG_ADDR_VALUE), pattern[31:0], 3'd2, rsp);
+      end
+      core_cycles(40);
       tap_instruction(IR_IDCODE);
       tap_dr(64'h0, 32, captured);
       if (captured[31:0] !== IDCODE_VALUE) fail("IDCODE after SCAN_MODE");
       hclk_cycles(4);
       ahb_check = 1;
       reg_expect(REG_ID, ID_VALUE, "ID after SCAN_MODE was left");
+      reg_expect(pred_reg(0, 2, REG_ADDR_VALUE), pattern[31:0], "register written over AHB in SCAN_MODE");
+      shadow_write(pred_reg(0, 2, REG_ADDR_VALUE), pattern[31:0]);
       traffic_setup();
       start_lanes(4'hF);
       run_steps(300, 4'hF, 1'b1);
@@ -2420,6 +2834,45 @@ module bcr_tb;
       tap_clock(1'b0, 1'b0, out);
       if (pattern[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE through Pause-DR gave %h", pattern[31:0]));
 
+      // an instruction shifted through Pause-IR twice
+      tap_instruction(IR_BYPASS);
+      tap_idle();
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b0, IR_IDCODE[0], out);
+      ir[0] = out;
+      tap_clock(1'b1, IR_IDCODE[1], out);
+      ir[1] = out;
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b1, IR_IDCODE[2], out);
+      ir[2] = out;
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b1, IR_IDCODE[3], out);
+      ir[3] = out;
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      if (ir !== IR_CAPTURE) fail($sformatf("IR capture %b through Pause-IR", ir));
+      tap_dr(64'h0, 32, captured);
+      if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE %h after an instruction shifted through Pause-IR", captured[31:0]));
+
+      // an instruction scan without a shift updates the captured 0101, which is a bypass code
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b1, 1'b0, out);
+      tap_clock(1'b0, 1'b0, out);
+      pattern = rand64();
+      tap_dr(pattern, 40, captured);
+      if (captured[39:0] !== {pattern[38:0], 1'b0}) fail($sformatf("no bypass after an instruction scan without a shift: %h", captured[39:0]));
+
       // BIST_STATUS and BIST_CTRL read paths
       bist_status(status);
       if (status !== 0) fail($sformatf("BIST_STATUS %b before any run", status));
@@ -2430,6 +2883,12 @@ module bcr_tb;
         bist_begin(started);
         bist_start_bit(1'b1, previous);
         if (!previous) fail("BIST start bit does not read back");
+        // a data scan without a shift updates the start bit with its own captured value
+        tap_clock(1'b1, 1'b0, out);
+        tap_clock(1'b0, 1'b0, out);
+        tap_clock(1'b1, 1'b0, out);
+        tap_clock(1'b1, 1'b0, out);
+        tap_clock(1'b0, 1'b0, out);
         bist_status(status);
         if (status !== 0) fail($sformatf("BIST_STATUS %b while a run is under way", status));
         bist_wait_done(started, status);
@@ -2505,7 +2964,8 @@ module bcr_tb;
   bench runner;
 
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     $timeformat(-9, 3, " ns", 0);
     tr_valid = 4'h0;
     tr_data = '0;
@@ -2532,6 +2992,7 @@ module bcr_tb;
       model[k] = new(k);
       agent[k] = new(k);
       expect_q[k] = new;
+      made_log[k] = new;
       duty[k] = new;
       offered[k] = 0;
       accepted[k] = 0;

@@ -163,6 +163,7 @@ package bcr_tb_pkg;
 
   typedef struct {
     bit split;
+    bit both_edges;
     int clock_line;
     int address_line;
     int data_line;
@@ -191,6 +192,7 @@ package bcr_tb_pkg;
   function automatic bit [31:0] lane_cfg_word(lane_cfg_t c);
     bit [31:0] w = 0;
     w[0] = c.split;
+    w[1] = c.both_edges;
     w[6:4] = 3'(c.clock_line);
     w[10:8] = 3'(c.address_line);
     w[14:12] = 3'(c.data_line);
@@ -201,6 +203,7 @@ package bcr_tb_pkg;
   function automatic lane_cfg_t lane_cfg_of(bit [31:0] w);
     lane_cfg_t c;
     c.split = w[0];
+    c.both_edges = w[1];
     c.clock_line = int'(w[6:4]);
     c.address_line = int'(w[10:8]);
     c.data_line = int'(w[14:12]);
@@ -252,6 +255,9 @@ package bcr_tb_pkg;
     endfunction
     function bit [191:0] head();
       return items[0];
+    endfunction
+    function bit [191:0] at(int index);
+      return items[index];
     endfunction
     function void drop();
       void'(items.pop_front());
@@ -360,6 +366,10 @@ package bcr_tb_pkg;
       return n;
     endfunction
 
+    function bit [7:0] open_seq(int index);
+      return order[index].seq;
+    endfunction
+
     function bit [NPRED-1:0] match_of(bit [31:0] address, bit [63:0] data, bit [15:0] attributes);
       bit [NPRED-1:0] m = 0;
       for (int p = 0; p < NPRED; p++) begin
@@ -411,6 +421,7 @@ package bcr_tb_pkg;
       bit [15:0] attributes;
       now += 32'(r.delta);
       clock_edge = r.strobe[cfg.clock_line] && !last_strobe[cfg.clock_line];
+      if (cfg.both_edges) clock_edge = r.strobe[cfg.clock_line] != last_strobe[cfg.clock_line];
       last_strobe = r.strobe;
       if (!clock_edge) return;
       address_phase = r.strobe[cfg.address_line];
@@ -550,6 +561,15 @@ package bcr_tb_pkg;
       return found[below(found.size())];
     endfunction
 
+    // levels of the bus-clock line for a record that is an edge, and for one that is not
+    function bit edge_level();
+      return cfg.both_edges ? !clock_level : 1'b1;
+    endfunction
+
+    function bit still_level();
+      return cfg.both_edges ? clock_level : 1'b0;
+    endfunction
+
     // one record at the given time, with clock as the level of the bus-clock line
     function transition_t build(bit [31:0] stamp, bit clock, bit address_phase, bit data_phase,
                                 bit [7:0] tag, int beats, bit [31:0] address, bit [63:0] data);
@@ -558,7 +578,7 @@ package bcr_tb_pkg;
       bit [15:0] attributes;
       bit [15:0] fixed = 0;
       bit [3:0] length = 4'(beats - 1);
-      bit rise;
+      bit clock_edge;
       bit aq;
       bit dq;
       if (span > 32'hFFFF) fault = $sformatf("lane %0d delta %0d does not fit", lane, span);
@@ -578,10 +598,10 @@ package bcr_tb_pkg;
       end
       r.strobe = attributes[15:8];
       r.tag = attributes[7:0];
-      rise = clock && !clock_level;
+      clock_edge = cfg.both_edges ? clock != clock_level : clock && !clock_level;
       clock_level = clock;
       last_stamp = stamp;
-      if (!rise) return r;
+      if (!clock_edge) return r;
 
       aq = r.strobe[cfg.address_line];
       dq = r.strobe[cfg.data_line];
@@ -603,7 +623,7 @@ package bcr_tb_pkg;
     endfunction
 
     function transition_t quiet(bit [31:0] stamp);
-      return build(stamp, 0, rand32() % 2 == 1, rand32() % 2 == 1, 8'(rand32()), 1, rand32(), rand64());
+      return build(stamp, still_level(), rand32() % 2 == 1, rand32() % 2 == 1, 8'(rand32()), 1, rand32(), rand64());
     endfunction
 
     function bit [63:0] beat_data(knobs_t k, bit allow_match, output bit matched);
@@ -629,7 +649,7 @@ package bcr_tb_pkg;
       bit [31:0] address;
       bit [63:0] data;
       matched = 0;
-      if (clock_level) begin
+      if (clock_level && !cfg.both_edges) begin
         return build(stamp, chance(100), rand32() % 2 == 1, rand32() % 2 == 1, 8'(rand32()), 1, rand32(), rand64());
       end
       if (!chance(k.edge_permille)) return quiet(stamp);
@@ -670,7 +690,7 @@ package bcr_tb_pkg;
       end
       data = (kind >= 2 && !error) ? beat_data(k, allow_match, matched) : rand64();
       if (data[63:56] == MATCH_MARK && !matched) data[63:56] = ~MATCH_MARK;
-      return build(stamp, 1, kind == 1 || kind == 3, kind >= 2, 8'(tag), beats, address, data);
+      return build(stamp, edge_level(), kind == 1 || kind == 3, kind >= 2, 8'(tag), beats, address, data);
     endfunction
   endclass
 endpackage
