@@ -11,6 +11,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # synthesis, floorplan and placement
 NPRED ?= 10
@@ -57,3 +58,118 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DIR) --placed || (rm -f $@; false)
 	LAYOUT_DEF=$(PLACE_DIR)/$(TOP).def LAYOUT_IMAGE=$(PLACE_DIR)/place.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(PLACE_DIR)/image.log 2>&1
+
+# clock tree, routing, final layout and hand-off views
+CTS_DIR := $(BUILD_DIR)/cts
+ROUTE_DIR := $(BUILD_DIR)/route
+ECO_DIR := $(BUILD_DIR)/eco
+FINAL_DIR := $(BUILD_DIR)/final
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+LAYOUT_SCRIPTS := $(FLOW_SETTINGS) flow/scenes.tcl flow/reports.tcl flow/ram_clocks.tcl
+export CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR HANDOFF_DIR
+
+# The ECO stage runs on the routed database only where ECO=1, and the final layout then starts from its result.
+ECO ?= 0
+ifeq ($(ECO),1)
+FINAL_INPUT := $(ECO_DIR)/$(TOP).odb
+else
+FINAL_INPUT := $(ROUTE_DIR)/$(TOP).odb
+endif
+
+.PHONY: cts route eco final handoff
+cts: $(CTS_DIR)/$(TOP).odb
+route: $(ROUTE_DIR)/$(TOP).odb
+eco: $(ECO_DIR)/$(TOP).odb
+final: $(FINAL_DIR)/$(TOP).gds
+handoff: $(HANDOFF_DIR)/views.sha
+
+$(CTS_DIR)/inputs.sha: FORCE | $(PLACE_DIR)/$(TOP).odb
+	@$(STAMP) $@ $(PLACE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/cts_repair.tcl
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
+	$(PLACE_AND_ROUTE) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || (tail -n 30 $(CTS_DIR)/cts.log; rm -f $@; false)
+	$(PLACE_AND_ROUTE) flow/cts_repair.tcl > $(CTS_DIR)/repair.log 2>&1 || (tail -n 30 $(CTS_DIR)/repair.log; rm -f $@; false)
+
+$(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DIR)/$(TOP).odb
+	@$(STAMP) $@ $(CTS_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/route.tcl
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
+	$(PLACE_AND_ROUTE) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -n 30 $(ROUTE_DIR)/route.log; rm -f $@; false)
+
+$(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/$(TOP).odb
+	@$(STAMP) $@ $(ROUTE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/eco.tcl
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	$(PLACE_AND_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/eco.log; rm -f $@; false)
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(FINAL_INPUT)
+	@$(STAMP) $@ $(dir $(FINAL_INPUT))inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/finish.tcl \
+	    scripts/gds_merge.py -- ECO=$(ECO)
+
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
+	STAGE_INPUT=$(FINAL_INPUT) $(PLACE_AND_ROUTE) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	    || (tail -n 30 $(FINAL_DIR)/finish.log; rm -f $@; false)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb
+	$(PYTHON) scripts/gds_merge.py $(FINAL_DIR)/$(TOP).def $@ > $(FINAL_DIR)/gds.log 2>&1 || (cat $(FINAL_DIR)/gds.log; rm -f $@; false)
+	LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_IMAGE=$(FINAL_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
+
+# hand-off views: LEF abstract, netlist, SDC by mode, and Liberty and SPEF by corner
+HANDOFF_CORNERS := slow fast typical
+
+$(HANDOFF_DIR)/inputs.sha: FORCE | $(FINAL_DIR)/$(TOP).gds
+	@$(STAMP) $@ $(FINAL_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/handoff.tcl scripts/spef_scale.py
+
+$(HANDOFF_DIR)/views.sha: $(HANDOFF_DIR)/inputs.sha
+	rm -rf $(HANDOFF_DIR)/constraints && mkdir -p $(HANDOFF_DIR)/constraints
+	for sdc in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$sdc > $(HANDOFF_DIR)/constraints/$$(basename $$sdc); done
+	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
+	for corner in views $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner PYTHON=$(PYTHON) $(PLACE_AND_ROUTE) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	        || { tail -n 30 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	@$(STAMP) $@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
+	    $(foreach mode,func shift capture bist,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+
+# own checks, gate-level benches and Murphi models
+include scripts/checks.mk
+include tests/gate/gate.mk
+include model/model.mk
+
+# continuous integration: model tests, the bench with mutants and coverage, the flow through
+# detailed routing with its bars, the constraints on the placed layout, and equivalence of the
+# routed netlist with the RTL
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS := 8
+
+.PHONY: all ci ci-model ci-bench ci-flow ci-early ci-equiv signoff
+all: handoff
+
+ci: ci-model ci-bench ci-flow ci-early ci-equiv
+	@echo "ci: every step passed"
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
+
+ci-flow: route
+	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
+	$(PYTHON) scripts/check_floorplan.py $(ROUTE_DIR) --final
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
+
+ci-equiv: route
+	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
+
+# the whole sign-off on a layout rebuilt from the checkout, then the project's own checks
+signoff: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) -k checks CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir
+	$(MAKE) gate NETLIST=$(FINAL_DIR)/$(TOP).v
+	$(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def

@@ -41,7 +41,6 @@ set cuts_needed [expr {int(ceil($strap_end_current_ma / ($current_density_share 
 set tech [[ord::get_db] getTech]
 set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer TopMetal1]
-set top_via [$tech findVia TopVia1EWNS]
 # Cuts stand 0.54 um inside a shape's edge, where the single-cut via's TopMetal1 pad ends flush with it, and
 # TopMetal1 shapes of the two nets keep 2 um, over the LEF's 1.64.
 set cut_size 0.42
@@ -66,14 +65,28 @@ proc add_box {swire layer x0 y0 x1 y1} {
         [um [expr {max($x0, $x1)}]] [um [expr {max($y0, $y1)}]] STRIPE
 }
 
+# The cuts of a jumper end form one via: Metal5 wider than 1.4 um needs two cuts or more in every
+# via that lands on it (the technology LEF's MINIMUMCUT), so single-cut vias side by side fail.
+set jumper_via [odb::dbVia_create $block jumper_cuts]
+set params [odb::dbViaParams]
+$params setBottomLayer $metal5
+$params setCutLayer [$tech findLayer TopVia1]
+$params setTopLayer $top_metal
+$params setXCutSize [um $cut_size]
+$params setYCutSize [um $cut_size]
+$params setXCutSpacing [um [expr {$cut_pitch - $cut_size}]]
+$params setYCutSpacing [um [expr {$cut_pitch - $cut_size}]]
+$params setNumCutRows $cut_rows
+$params setNumCutCols $cut_columns
+$params setXBottomEnclosure [um 0.1]
+$params setYBottomEnclosure [um 0.1]
+$params setXTopEnclosure [um 0.42]
+$params setYTopEnclosure [um 0.42]
+$jumper_via setViaParams $params
+
 proc add_cuts {swire x y0 direction} {
-    for {set row 0} {$row < $::cut_rows} {incr row} {
-        set y [expr {$y0 + $direction * ($::cut_margin + $::cut_size / 2 + $row * $::cut_pitch)}]
-        for {set column 0} {$column < $::cut_columns} {incr column} {
-            set offset [expr {($column - ($::cut_columns - 1) / 2.0) * $::cut_pitch}]
-            odb::dbSBox_create $swire $::top_via [um [expr {$x + $offset}]] [um $y] STRIPE
-        }
-    }
+    set y [expr {$y0 + $direction * ($::cut_margin + $::cut_size / 2 + ($::cut_rows - 1) * $::cut_pitch / 2.0)}]
+    odb::dbSBox_create $swire $::jumper_via [um $x] [um $y] STRIPE
 }
 
 set vdd [$block findNet VDD]

@@ -7,8 +7,12 @@ foreach ram $ram_masters {
     lappend lefs $sram/lef/$ram.lef
 }
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typical_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach ram $ram_masters {
     lappend slow_libs $sram/lib/${ram}_slow_1p08V_125C.lib
+    lappend fast_libs $sram/lib/${ram}_fast_1p32V_m55C.lib
+    lappend typical_libs $sram/lib/${ram}_typ_1p20V_25C.lib
 }
 set site CoreSite
 set row_height 3.78
@@ -64,16 +68,40 @@ set place_density 0.70
 set tree_buffer sg13g2_buf_8
 set tree_leaf_loads 48
 
+# timing modes, each at the slow corner for setup and the fast one for hold
+set modes {func shift capture bist}
+
 # clock tree: IHP's fanout limit of 8 binds the tree's leaves
 set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.3
+# RAM clock pins are fed this far ahead of their capture flops at the slow corner
+set ram_clock_buffer sg13g2_buf_8
+set ram_clock_advance 0.42
+set ram_clock_tolerance 0.04
+set ram_clock_reach 1000.0
+set ram_clock_span 250.0
+set ram_clock_trials 16
 # hold repair margin, needed into the SRAMs' inputs
 set hold_slack_margin 0.1
 
 # global routing: a lighter Metal2 and Metal3, the crowded layers of the detailed router
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# detailed routing starts only above this setup slack at global route
+set route_least_slack -0.15
+set route_repair_rounds 3
+set route_max_slew 0.8
+# clock nets may run this much over their bounding box before other nets give way
+set clock_detour 1.5
+set clock_slack_length 50.0
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
 
 # fill: filler cells alone, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# hand-off: the kit's one extraction scaled to the interconnect of each corner
+set handoff_rc {slow 1.12 fast 0.88 typical 1.0}
 
 # tool hooks, sourced where a stage names them
 proc hook {name} {
