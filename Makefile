@@ -164,8 +164,8 @@ ci-flow: route
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
 
-ci-equiv: route
-	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
+ci-equiv: place
+	$(MAKE) equiv EQUIV_LAYOUT=$(PLACE_DIR)/$(TOP).def
 
 # the whole sign-off on a layout rebuilt from the checkout, then the project's own checks
 signoff: handoff

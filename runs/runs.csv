@@ -1,0 +1,8 @@
+run,date,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,router_drc,cell_area_um2,note
+synth-npred9,2026-12-24,997ec2c,synthesis,-1.44,,,,,,estimate before repair; 102362 cells
+synth-npred10,2026-12-24,997ec2c,synthesis,-1.51,,,,,,estimate before repair; 105788 cells; chosen
+synth-npred11,2026-12-24,997ec2c,synthesis,-1.28,,,,,,estimate before repair; 109315 cells
+place-1,2026-12-24,00dea55,placement,0.233,0,-0.65,,,,ideal clocks; hold at table RAM inputs left to the tree
+route-1,2026-12-24,before 39412ff,detailed route,0.432,0,-0.003,0,2640,3268259,TopVia1 minimum-cut markers on the VSS jumpers
+route-2,2026-12-24,39412ff,detailed route,0.322,0,0.113,0,0,3289025,jumper cuts as one via; flow timing at 8 scenes
+signoff-2,2026-12-24,39412ff,whole sign-off,0.166,,-0.423,0,0,3289025,SIGNOFF FAIL: drc slack clocks electrical record
