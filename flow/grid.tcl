@@ -157,7 +157,8 @@ foreach {edge core_edge direction} [list north [expr {$core_y + $core_h}] 1 sout
     set inner_near [expr {$core_edge + $direction * $bar_inset}]
     set outer_near [expr {$inner_near + $direction * ($bar_width + $bar_gap)}]
     for {set tap 0} {$tap < $taps_per_rail} {incr tap} {
-        set x [expr {$core_x + ($tap + 0.5) * $core_w / $taps_per_rail}]
+        # pin shapes stand on the kit's drawing grid, which the straps' own arithmetic does not keep
+        set x [expr {round(($core_x + ($tap + 0.5) * $core_w / $taps_per_rail) / $drawing_grid) * $drawing_grid}]
         foreach {name near} [list VDD $inner_near VSS $outer_near] {
             set bpin [odb::dbBPin_create [$block findBTerm $name]]
             odb::dbBox_create $bpin $top_metal [um [expr {$x - $tap_length / 2}]] \

@@ -7,7 +7,22 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 set block [ord::get_db_block]
 
-# global routes, with Metal2 and Metal3 kept light for the detailed router; an overflow stops the stage here
+# Global routes keep Metal2 and Metal3 a little light for the detailed router. At 0.65 and 0.5 the global router
+# ran 3,800 gcell edges over the capacity left to it and sent nets of 0.6 pF round the RAM row gaps, which the
+# repairs then chained with buffers, round after round.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set route_repair_rounds 3
+set route_max_slew 0.8
+# clock nets may run this much over their bounding box before other nets give way
+set clock_detour 1.5
+set clock_slack_length 50.0
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+# Detailed routing starts only above this setup slack at global route, whose estimates read worse than the
+# extracted wires; setup and hold are repaired again on the extracted wires.
+set route_least_slack -0.6
+
+# global routes; an overflow stops the stage here
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -39,23 +54,26 @@ estimate_parasitics -global_routing
 file mkdir $out/global
 stage_reports $block $out/global
 
-# Repairs on the global routes' parasitics, each followed by legal places and routes for what moved. The
-# libraries allow edges of 2.5 ns, and a net that the new routes stretch that far costs 1.5 ns, so the repairs
-# hold data edges to route_max_slew.
+# Repairs on the global routes' parasitics. The libraries allow edges of 2.5 ns, and a net that the new routes
+# stretch that far costs 1.5 ns, so the repairs hold data edges to route_max_slew.
 foreach mode $modes {
     set_mode $mode
     set_max_transition $route_max_slew [current_design]
 }
 set_mode func
-# Global routes price the clock nets through crowded gcells and put some branches 0.8 ns late, which would buy
-# thousands of needless hold buffers here. Hold is repaired on the extracted wires after detailed routing instead.
-# A net that the new routes stretch can fail after the first round, so setup is repaired again while it misses.
 proc worst_setup {} {
     tcl::mathfunc::min {*}[lmap scene [get_scenes] {worst_slack -max -scene [$scene name]}]
 }
+
+# The clock cells stand FIRM since the tree stage, so the legalizer leaves them and each round routes again only
+# what the repairs changed. Slew is repaired in the first round alone: repeated, it strung the reset tree into a
+# chain of 80 buffers as each round's new routes stretched a few nets. Hold waits for the extracted wires after
+# detailed routing, since these estimates would buy needless buffers.
 for {set round 0} {$round < $route_repair_rounds && ($round == 0 || [worst_setup] < 0)} {incr round} {
     global_route -start_incremental
-    repair_design
+    if {$round == 0} {
+        repair_design
+    }
     repair_timing -setup
     detailed_placement
     global_route -end_incremental
@@ -74,8 +92,9 @@ if {[worst_setup] < $route_least_slack} {
 }
 
 detailed_route -output_drc $out/drc.rpt
+write_db $out/detailed.odb
 
-# hold on the extracted wires, with the cells that it adds routed in place
+# extraction, each via at the technology LEF's resistance as scenes.tcl sets it
 proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
@@ -87,16 +106,26 @@ proc worst_hold {} {
 extract_for_timing $out/$::env(TOP).spef
 file mkdir $out/detailed
 stage_reports $block $out/detailed
-if {[worst_hold] < $hold_slack_margin} {
+
+# Setup and hold on the extracted wires, which read better than the global routes' estimates, with the cells
+# that the repairs add or resize routed in place, until both are met or the rounds run out.
+for {set round 0} {$round < $route_repair_rounds && ([worst_setup] < 0 || [worst_hold] < $hold_slack_margin)} \
+    {incr round} {
     set area_before [design_cell_area $block]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_slack_margin
+    if {[worst_setup] < 0} {
+        repair_timing -setup
+    }
+    if {[worst_hold] < $hold_slack_margin} {
+        repair_timing -hold -hold_margin $hold_slack_margin
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $out/drc.rpt
-    puts [format "route: hold repair added %.0f um2" [expr {[design_cell_area $block] - $area_before}]]
+    puts [format "route: extracted repair round %d added %.0f um2" $round [expr {[design_cell_area $block] - $area_before}]]
     extract_for_timing $out/$::env(TOP).spef
 }
+puts [format "route: extracted setup %.3f ns, hold %.3f ns" [worst_setup] [worst_hold]]
 check_antennas -report_file $out/antenna.rpt
 
 write_def $out/$::env(TOP).def

@@ -10,14 +10,19 @@ hook scenes
 # extracts with. On the tree's upper nets that hid 0.4 ns of skew, so the LEF's values are put back.
 proc lef_cut_resistance {lef} {
     set file [open $lef]
-    set text [read $file]
-    close $file
     set cuts {}
-    foreach {-> layer body} [regexp -all -inline {LAYER\s+(\S+)\s+TYPE\s+CUT\s*;(.*?)END\s+\1} $text] {
-        if {[regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+    set layer ""
+    set cut 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
             lappend cuts $layer $ohms
         }
     }
+    close $file
     if {![llength $cuts]} {
         error "scenes: no via resistance in $lef"
     }
@@ -37,4 +42,8 @@ foreach mode $modes {
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
+# Sign-off holds the scan enable at 1 in the shift mode, and the repairs then take its buffer tree for a constant
+# and leave its slew alone (3.0 ns at the first sign-off). The flow's shift mode lets it switch, as the tester does.
+set_mode shift
+unset_case_analysis [get_ports scan_en]
 set_mode func

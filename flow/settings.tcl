@@ -34,7 +34,9 @@ set table_west_strip 450.0
 set table_gap 20.0
 set pair_gap 5.0
 set record_east_strip 135.0
-set ram_halo 2.0
+# Each RAM's NWell runs along its pin edge and 0.225 um past it, and a row cell's NWell reaches 0.39 um past its row;
+# with 2 um the PWell between them was 1.46 um (rule NW.b1 wants 1.8), so the first row starts 2.6 um off.
+set ram_halo 2.6
 
 # scan
 set scan_flop sg13g2_sdfrbpq_1
@@ -58,6 +60,8 @@ set bar_gap 6.0
 set bar_inset 6.0
 set bar_clearance 1.0
 set taps_per_rail 5
+# the kit's drawing grid, on which pin shapes must stand (rule topmetal1_pin_Offgrid)
+set drawing_grid 0.005
 set tap_length 10.0
 # design current at each strap end, from the plan's grid estimate
 set strap_end_current_ma 8.0
@@ -84,18 +88,6 @@ set ram_clock_span 250.0
 set ram_clock_trials 16
 # hold repair margin, needed into the SRAMs' inputs
 set hold_slack_margin 0.1
-
-# global routing: a lighter Metal2 and Metal3, the crowded layers of the detailed router
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# detailed routing starts only above this setup slack at global route
-set route_least_slack -0.15
-set route_repair_rounds 3
-set route_max_slew 0.8
-# clock nets may run this much over their bounding box before other nets give way
-set clock_detour 1.5
-set clock_slack_length 50.0
-set antenna_diode sg13g2_antennanp
-set antenna_margin 30
 
 # fill: filler cells alone, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -38,7 +38,6 @@ SETTING_TARGETS = {
     "core_aspect": lambda v: float(v) == 2.0,
     "signal_layers": lambda v: v == "Metal2-Metal5",
     "clock_layers": lambda v: v.endswith("-Metal5"),
-    "layer_adjustments": lambda v: v.split() == ["Metal2", "0.65", "Metal3", "0.5", "Metal4", "0.15", "Metal5", "0.15"],
     "cts_cluster_size": lambda v: int(v) <= 8,
     "hold_slack_margin": lambda v: float(v) >= 0.1,
     "fill_cells": lambda v: "decap" not in v,
