@@ -115,6 +115,12 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb
 	LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_IMAGE=$(FINAL_DIR)/final.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
 
+# the small picture of the final layout in doc/, committed with this rule as its generator
+.PHONY: picture
+picture: $(FINAL_DIR)/$(TOP).gds
+	LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_IMAGE=doc/layout.png LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FINAL_DIR)/picture.log 2>&1
+
 # hand-off views: LEF abstract, netlist, SDC by mode, and Liberty and SPEF by corner
 HANDOFF_CORNERS := slow fast typical
 
@@ -164,8 +170,8 @@ ci-flow: route
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
 
-ci-equiv: place
-	$(MAKE) equiv EQUIV_LAYOUT=$(PLACE_DIR)/$(TOP).def
+ci-equiv: route
+	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
 
 # the whole sign-off on a layout rebuilt from the checkout, then the project's own checks
 signoff: handoff
