@@ -16,15 +16,17 @@ Outline
 ~~~~~~~
 
 The core holds the 18 RAMs and the cells at 62% utilization, counted as cells and RAMs over the core area.
-The outline is fixed at RTL freeze by repeating this derivation with the synthesized cell area, counting every flop as its scan flop.
-The first estimate of 2.4 mm2 of cells is replaced by the first trial synthesis at NPRED = 10 (138,337 cells and 34,046 flops, 3.02 mm2 with scan flops), and the figures on this page use the trial's outline.
+The outline was fixed at RTL freeze by this derivation with the synthesized cell area in place of the first estimate of 2.4 mm2.
+The synthesized netlist at NPRED = 10 has 105,788 cells, the RAMs included, and 33,998 flops.
+Less the 7,566 buffers that layout builds again, and with every flop outside the TAP counted as its scan flop sg13g2_sdfrbpq_1, its cells take 2,791,892 um2.
+The figures on this page use the frozen outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - First estimate
-     - Trial synthesis
+     - RTL freeze
      - Source
    * - 256x32 RAM
      - 702.83 x 136.97 um, 12
@@ -40,35 +42,43 @@ The first estimate of 2.4 mm2 of cells is replaced by the first trial synthesis 
      - 12 x 96,267 + 6 x 150,650 um2
    * - cell area
      - 2.4 mm2 (estimate)
-     - 3.015 mm2
-     - scan flops counted
+     - 2.792 mm2
+     - synthesized netlist less its buffers, scan flops counted
    * - core area at 62%
      - 7.192 mm2
-     - 8.184 mm2
+     - 7.824 mm2
      - (RAMs + cells) / 0.62
    * - core height
      - 1,897.56 um (502 rows)
-     - 2,022.30 um (535 rows)
+     - 1,976.94 um (523 rows)
      - sqrt(area / 2), rounded to 3.78 um rows
    * - core width
      - 3,795.36 um
-     - 4,044.48 um
+     - 3,953.76 um (8,237 sites)
      - twice the height, rounded to 0.48 um sites
+   * - core box in die coordinates
+     - (10.08, 34.02) to (3,805.44, 1,931.58)
+     - (10.08, 34.02) to (3,963.84, 2,010.96)
+     - core offset by the margins
    * - die
      - 3,815.52 x 1,965.60 um
-     - 4,064.64 x 2,090.34 um
+     - 3,973.92 x 2,044.98 um
      - core plus margins
+   * - die area
+     - 7.500 mm2
+     - 8.127 mm2
+     - die width x height
    * - utilization as drawn
      - 61.9%
-     - 62.0%
-     - 
+     - 62.1% (4,850,992 / 7,816,346 um2)
+     - (RAMs + cells) / core as drawn
 
 Regions
 ~~~~~~~
 
 The height is four lane bands and two RAM rows.
-A RAM row is a mirrored pair of 256x32 RAMs, 2 x 136.97 um plus a 5 um gap (278.94 um), so each band is (2,022.30 - 2 x 278.94) / 4 = 366.11 um tall.
-The die middle (y = 1,011.15) falls on the border between the lane 1 and lane 2 bands, where no RAM lies.
+A RAM row is a mirrored pair of 256x32 RAMs, 2 x 136.97 um plus a 5 um gap (278.94 um), so each band is (1,976.94 - 2 x 278.94) / 4 = 354.77 um tall.
+The die middle (y = 988.47) falls on the border between the lane 1 and lane 2 bands, where no RAM lies.
 
 .. list-table::
    :header-rows: 1
@@ -82,48 +92,49 @@ The die middle (y = 1,011.15) falls on the border between the lane 1 and lane 2 
      - full height, a quarter for each lane
      - lane input register (L0), time and strobe edges (L1), protocol machine (L2), trigger flag output registers
    * - lane 0 band
-     - 450 to 2,598.49
-     - 1,656.20 to 2,022.30
+     - 450 to 2,598.91
+     - 1,622.18 to 1,976.94
      - table read capture, bypass, comparators, record assembly, trigger flag launch and repeaters
    * - RAM row A
-     - 450 to 2,598.49
-     - 1,377.26 to 1,656.20
+     - 450 to 2,598.91
+     - 1,343.24 to 1,622.18
      - lane 0 RAMs over lane 1 RAMs
    * - lane 1 band
-     - 450 to 2,598.49
-     - 1,011.15 to 1,377.26
+     - 450 to 2,598.91
+     - 988.47 to 1,343.24
      - as lane 0
    * - lane 2 band
-     - 450 to 2,598.49
-     - 645.05 to 1,011.15
+     - 450 to 2,598.91
+     - 633.71 to 988.47
      - as lane 0
    * - RAM row B
-     - 450 to 2,598.49
-     - 366.11 to 645.05
+     - 450 to 2,598.91
+     - 354.77 to 633.71
      - lane 2 RAMs over lane 3 RAMs
    * - lane 3 band
-     - 450 to 2,598.49
-     - 0 to 366.11
+     - 450 to 2,598.91
+     - 0 to 354.77
      - as lane 0
    * - merge column
-     - 2,598.49 to 3,223.99
+     - 2,598.91 to 3,133.52
      - full height
      - east ends of the match FIFOs, merge, core registers, register crossing, AHB-Lite slave, TAP, BIST controller and fabric clock mux (the last four near the south edge)
    * - record buffer column
-     - 3,223.99 to 3,909.48
+     - 3,133.52 to 3,819.01
      - full height
      - six 512x32 RAMs in three mirrored pairs, with read capture and collars in four channels
    * - output strip
-     - 3,909.48 to 4,044.48
+     - 3,819.01 to 3,953.76
      - full height
      - output register and beat selection at mid height
 
-The west strip (450 um) and the output strip (135 um) are fixed, and the merge column takes whatever width the outline leaves between the table rows and the record buffer.
+The west strip (450 um) and the output strip (135 um) are fixed, and the merge column takes whatever width the outline leaves between the table rows and the record buffer, 534.61 um at this outline.
+The RAMs stand up to 0.42 um east of their planned x (see RAM placement), which leaves the output strip 134.75 um wide in the layout.
 Within a band the table RAMs stand west to east as address, attributes and start time.
 The address comparators and the low data half sit beside the address RAM, the attribute comparators and the high data half beside the attribute RAM, and the match FIFO and record assembly beside the start-time RAM, with the FIFO reaching into the merge column.
 
 The record buffer column stacks, from north to south, a channel, slices 0 and 1, a channel, slices 2 and 3, a channel, slices 4 and 5, and a channel.
-The three pairs take 3 x (2 x 219.77 + 5) = 1,333.62 um, which leaves four channels of 172.17 um.
+The three pairs take 3 x (2 x 219.77 + 5) = 1,333.62 um, which leaves four channels of 160.83 um.
 Every RAM turns its pin edge to a channel, so the two middle channels serve two RAMs each.
 
 RAM placement
@@ -132,7 +143,8 @@ RAM placement
 The floorplan script finds the RAMs by master and instance name and stops on any RAM that it has no place for.
 In R0 the RAM pins lie on the south edge, and MX (FS in DEF) turns them north.
 A pair puts its non-pin edges face to face, 5 um apart, so every pin edge faces the logic that uses it.
-The three RAMs of a lane stand 20 um apart from x = 450.
+The three RAMs of a lane are planned 20 um apart from x = 450, and the record RAMs 135 um from the east edge of the core.
+The macro placer then moves each RAM east to align its pins with the routing tracks, by 0.32 to 0.42 um for the table RAMs and 0.25 um for the record RAMs, so in the layout the RAMs of a row stand 20.05 um apart at the x below.
 
 .. list-table::
    :header-rows: 1
@@ -142,47 +154,47 @@ The three RAMs of a lane stand 20 um apart from x = 450.
      - y of lower-left corner (um)
      - Orientation
    * - lane 0 ``u_table_addr``, ``u_table_attr``, ``u_table_time``
-     - 450.00, 1,172.83, 1,895.66
-     - 1,519.23
+     - 450.32, 1,173.20, 1,896.08
+     - 1,485.21
      - MX, pins north
    * - lane 1, same three
      - as lane 0
-     - 1,377.26
+     - 1,343.24
      - R0, pins south
    * - lane 2, same three
      - as lane 0
-     - 508.08
+     - 496.74
      - MX, pins north
    * - lane 3, same three
      - as lane 0
-     - 366.11
+     - 354.77
      - R0, pins south
    * - record slice 0
-     - 3,223.99
-     - 1,630.36
+     - 3,133.52
+     - 1,596.34
      - MX, pins north
    * - record slice 1
-     - 3,223.99
-     - 1,405.59
+     - 3,133.52
+     - 1,371.57
      - R0, pins south
    * - record slice 2
-     - 3,223.99
-     - 1,013.65
+     - 3,133.52
+     - 990.97
      - MX, pins north
    * - record slice 3
-     - 3,223.99
-     - 788.88
+     - 3,133.52
+     - 766.20
      - R0, pins south
    * - record slice 4
-     - 3,223.99
-     - 396.94
+     - 3,133.52
+     - 385.60
      - MX, pins north
    * - record slice 5
-     - 3,223.99
-     - 172.17
+     - 3,133.52
+     - 160.83
      - R0, pins south
 
-The gap between the attribute and start-time RAMs of row B (x = 1,875.66 to 1,895.66) is the one nearer the die middle, and it carries the core clock trunk from the south pin.
+The gap between the attribute and start-time RAMs of row B (x = 1,876.03 to 1,896.08) is the one nearer the die middle, and it carries the core clock trunk from the south pin.
 
 Pins
 ~~~~
@@ -201,30 +213,31 @@ Pins
    * - east
      - ``rec_ready``, ``rec_valid``, ``rec_last``, ``rec_data[63:0]``
      - Metal3
-     - 4.2 um apart, centred on y = 1,011.15
+     - 4.2 um apart about the die middle (y = 988.47), from y = 852.18 to 1,129.38
    * - south
      - ``scan_en``, ``clk_core``, ``rst_core_n``
      - Metal2
-     - 1.92 um apart, ``clk_core`` at x = 1,885.66, the middle of the row B gap
+     - 1.92 um apart, ``clk_core`` at x = 1,885.92, the Metal2 track nearest the middle of the row B gap (1,886.06)
    * - south
      - AHB-Lite (92) and TAP (5)
      - Metal2
-     - evenly below the merge column, about 6.4 um apart
+     - evenly below the merge column, about 5.5 um apart, from x = 2,604.00 to 3,128.16
    * - south
      - ``scan_in[15:8]``, ``scan_out[15:8]``
      - Metal2
-     - below the middle of their chains' columns
+     - below the middle of each eighth of the core width (494.22 um)
    * - north
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2
-     - above the middle of their chains' columns
+     - above the middle of each eighth of the core width
    * - north, south
      - ``VDD``, ``VSS`` taps
      - TopMetal1
      - on the edge bars (see Power grid)
 
-A lane's quarter of the west edge, 505.58 um, spans its band and the half of each neighbouring RAM row that faces it.
-Its 128 + 2 + NPRED pins are spread evenly over the quarter, 3.61 um apart at NPRED = 10 and 3.56 um at NPRED = 12, and each pin is then moved to the nearest free Metal3 track (0.42 um), at least three tracks (1.26 um) from its neighbours.
+A lane's quarter of the west edge, 494.24 um, spans its band and the half of each neighbouring RAM row that faces it.
+Its 128 + 2 + NPRED pins are spread evenly over the quarter, 3.53 um apart at NPRED = 10 and 3.48 um at NPRED = 12, and each pin is then moved to the nearest free Metal3 track (0.42 um), at least three tracks (1.26 um) from its neighbours.
+At NPRED = 10 the pins of lanes 0 to 3 span y = 1,484.28 to 1,975.26, 990.36 to 1,480.92, 496.02 to 986.58 and 1.68 to 492.66.
 Each lane's pins face its own band, so no lane's port wiring crosses another lane's band.
 Every pin is 1 um long on the die boundary.
 
@@ -238,21 +251,21 @@ Keep-outs
      - Size
      - Reason
    * - halo around every RAM
-     - 2 um, rows cut
-     - room for the router to reach the RAMs' Metal2 pins (372 to 376 a RAM at a mean pitch of 1.9 um)
+     - 2.6 um, rows cut
+     - room for the router to reach the RAMs' Metal2 pins (372 to 376 a RAM at a mean pitch of 1.9 um), and at least 1.8 um of PWell between the RAM's NWell and the first row's (rule NW.b1)
    * - RAM rows A and B and each record pair
-     - the whole row or pair, 2 um wider, hard placement blockage
-     - no useful rows in the 5 um gap of a pair or the 20 um gaps of a row
+     - the whole row or pair, 2.6 um wider, hard placement blockage
+     - no useful rows in the 5 um gap of a pair or the 20.05 um gaps of a row
    * - over the RAMs
      - Metal1 to Metal4 blocked by the RAM
      - Metal5 is the only signal layer over a RAM, shared with the RAM straps
 
 The gaps between the RAMs of a row are routing channels of 41 Metal2 and 41 Metal4 tracks each.
-No signal needs to cross a RAM row between x = 450 and 2,598.49 except the clock trunk, because the register bus, the BIST broadcast, scan enable and the resets reach every band from the merge column and the west strip.
+No signal needs to cross a RAM row between x = 450.32 and 2,598.91 except the clock trunk, because the register bus, the BIST broadcast, scan enable and the resets reach every band from the merge column and the west strip.
 
 Global placement targets 70% density, and the placement run reports a density map per region.
 No region may exceed 70% cell density over its free area, to leave room for the tree, the repair and the hold buffers.
-The free area of the core (core less RAMs) is 6.120 mm2, so the trial's cells fill 49.3% of it on average.
+The free area of the core (core less RAMs) is 5.757 mm2, so the synthesized cells fill 48.5% of it on average.
 
 .. list-table::
    :header-rows: 1
@@ -260,17 +273,17 @@ The free area of the core (core less RAMs) is 6.120 mm2, so the trial's cells fi
    * - Region
      - Free area before halos (mm2)
    * - west strip
-     - 0.910
-   * - one lane band, x = 450 to 2,598.49
-     - 0.787
+     - 0.890
+   * - one lane band, x = 450 to 2,598.91
+     - 0.762
    * - start-time RAM third of one band
-     - 0.257
+     - 0.249
    * - merge column
-     - 1.265
+     - 1.057
    * - record buffer channels, all four
-     - 0.472
+     - 0.441
    * - output strip
-     - 0.273
+     - 0.266
 
 Clocking
 --------
@@ -319,8 +332,9 @@ Latches are sinks of the tree like the flops and count in its skew.
 Core tree
 ~~~~~~~~~
 
-The core tree is rooted at the die middle, core (2,022.24, 1,011.15), on the border of the lane 1 and lane 2 bands.
-It is fed from the ``clk_core`` pin at x = 1,885.66 on the south edge by a trunk that climbs through the lane 3 band, the row B gap and the lane 2 band and turns east to the root, about 1.15 mm.
+The core tree is rooted at the die middle, core (1,976.88, 988.47), on the border of the lane 1 and lane 2 bands.
+It is fed from the ``clk_core`` pin at x = 1,885.92 on the south edge by a trunk that climbs through the lane 3 band, the row B gap and the lane 2 band and turns east to the root, about 1.08 mm.
+The flow does not place the root there: the tree builder places the root buffer itself, and in the layout it stands at about core (2,015, 835) in the lane 2 band, 153 um south of the middle, which shortens the trunk to about 0.96 mm.
 From the root the tree spreads into the lane 1 and lane 2 bands and east into the merge and record buffer columns, and it reaches the lane 0 and lane 3 bands through the RAM row gaps, the west strip and the merge column, since no buffer can stand in a RAM row.
 
 .. list-table::
@@ -350,7 +364,7 @@ The 512x32 read data arrives 6.6 ns after the clock at the slow corner, and an e
 The RAM inputs hold for up to 1.0 ns after the clock at the slow corner, and the same advance removes that much of the hold delay at every RAM input.
 The advance is kept out of the skew limit, because a 0.4 ns offset inside a 0.6 ns window would leave 0.2 ns for more than 30,000 flops, where trees of this size on the kit spread 0.27 to 0.35 ns.
 
-With at most eight sinks a leaf, the trial's 34,046 flops need at least 4,256 leaf drivers and about 610 more buffers above them.
+With at most eight sinks a leaf, the synthesized netlist's 33,998 flops need at least 4,250 leaf drivers and about 610 more buffers above them.
 
 .. list-table::
    :header-rows: 1
@@ -359,11 +373,11 @@ With at most eight sinks a leaf, the trial's 34,046 flops need at least 4,256 le
      - Length
      - Delay
    * - trunk, south pin to root
-     - 1.15 mm
-     - 0.57 ns
+     - 1.08 mm
+     - 0.54 ns
    * - root to the north-west end of the west strip
-     - 3.0 mm
-     - 1.50 ns
+     - 2.97 mm
+     - 1.48 ns
    * - branch points and the region tree (two levels)
      - 
      - 0.40 ns
@@ -372,19 +386,19 @@ With at most eight sinks a leaf, the trial's 34,046 flops need at least 4,256 le
      - 0.20 ns
    * - total
      - 
-     - 2.67 ns
+     - 2.62 ns
 
 The table takes sg13g2_buf_16 repeaters every 500 um on minimum-width wire, which gives about 0.5 ns a mm with the kit's correlated wire figures for clock nets (about 2.5 ohm and 0.15 fF a um).
-The gated predicate registers lie at most about 2.6 mm from the root, and a gate takes the place of one buffer level (0.35 ns against about 0.2 ns), which brings them to about 2.6 ns.
-The estimate leaves about 0.33 ns under the 3.0 ns limit, and the clock script reports insertion for each region with the farthest sinks first.
+The gated predicate registers lie at most about 2.5 mm from the root, and a gate takes the place of one buffer level (0.35 ns against about 0.2 ns), which brings them to about 2.5 ns.
+The estimate leaves about 0.38 ns under the 3.0 ns limit, and the clock script reports insertion for each region with the farthest sinks first.
 
 Scan chains
 ~~~~~~~~~~~
 
 The 16 chains are stitched by placement.
-Chain c covers column c mod 8 of the core, one eighth of its width, in the north half (y above 1,011.15) for c below 8 and in the south half otherwise.
-Its ends are pins on that half's edge beside the middle of the column.
-Flops near a column border may join the neighbouring chain, to keep the longest chain within 1.02 times the shortest (about 2,130 flops a chain in the trial).
+The placed scan flops are split at their median height into a north and a south half, and each half from west to east into eight columns of equal flop count.
+Chain c takes column c mod 8 of the north half for c below 8 and of the south half otherwise, so every chain holds 2,121 or 2,122 of the 33,949 scan flops.
+Its ends are pins on that half's edge at the middle of eighth c mod 8 of the core width (494.22 um), which need not be the middle of its column.
 The TAP controller's flops are on no chain.
 
 Timing budgets
@@ -464,7 +478,7 @@ Setup on these pins is negative, and the enables need 0.27 to 0.40 ns, so the ad
      - -0.02 to +0.17
 
 Each 256x32 wrapper drives 96 address and data pins of both ports and their test ports, and each 512x32 wrapper 100, so up to about 1,750 pins need one delay cell each at the slow corner (sg13g2_dlygate4sd2_1 or sg13g2_dlygate4sd3_1, 14.5 to 16.3 um2).
-That is 25,000 to 29,000 um2, 0.8 to 1.0% of the trial's cell area and inside the 2% limit on hold buffers (estimate).
+That is 25,000 to 29,000 um2, 0.9 to 1.0% of the synthesized cell area and inside the 2% limit on hold buffers (estimate).
 Without the advance each of these pins would need about 0.7 ns.
 
 Port budgets
@@ -584,7 +598,7 @@ VDD straps run on into the inner bar, and each VSS strap stops 2 um short of it,
    * - straps
      - TopMetal1
      - 4 um
-     - 75.6 um apart on each rail, VSS from x = 18.9 and VDD 37.8 um east of each VSS strap, 54 VSS and 53 VDD
+     - 75.6 um apart on each rail, VSS from x = 18.9 and VDD 37.8 um east of each VSS strap, 53 VSS and 52 VDD
    * - RAM straps
      - Metal5
      - 2 um
@@ -610,6 +624,8 @@ VDD straps run on into the inner bar, and each VSS strap stops 2 um short of it,
      - 10 x 10 um
      - five a rail on each edge, centred at 0.1, 0.3, 0.5, 0.7 and 0.9 of the core width
 
+The grid generator adds a strap of each rail in each gap of the RAM rows, at x = 1,161.20 and 1,883.96 for VDD and 1,168.04 and 1,890.80 for VSS, which runs from the nearer edge bar through the row and feeds the short rows left in the gap.
+The current and drop figures below count the regular straps alone.
 The RAM straps are laid over every RAM by master, so whichever way a RAM is turned some of them cross the periphery VDD! pins (within 47.05 um of the pin edge), the VDDARRAY! pins (beyond 53.41 um) and the VSS! pins.
 They take about a third of the Metal5 tracks over a RAM.
 The straps and bars leave TopMetal1 at about 11% density away from the bars, so the block's fill raises it to the kit's minimum.
@@ -626,7 +642,7 @@ From the datasheets' typical figures a RAM access costs 37.73 uW/MHz (256x32) an
 The self-test holds the lane logic in clear, so the search workload is expected to be the heavier one.
 
 At 1.25 times the estimate a rail carries 312.5 mA, and each of its ten taps 31.3 mA (25 mA at the workload's own power).
-A strap end carries 312.5 / 53 / 2 = 2.95 mA on average, and the jumpers are sized for 8.0 mA, which leaves room for a strap over a region of more than twice the mean density.
+A strap end carries 312.5 / 52 / 2 = 3.00 mA on average, and the jumpers are sized for 8.0 mA, which leaves room for a strap over a region of more than twice the mean density.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +672,7 @@ A strap end carries 312.5 / 53 / 2 = 2.95 mA on average, and the jumpers are siz
      - 16.8 mA (1.4 mA a cut)
      - 48%
    * - jumper at the mean strap-end current
-     - 2.95 mA
+     - 3.00 mA
      - 11.44 mA
      - 26%
 
@@ -674,12 +690,12 @@ Static drop
    * - Contribution at 300 mW (estimate)
      - VDD (mV)
      - VSS (mV)
-   * - bar, tap to the point midway between taps (404 um, 0.85 ohm, 12.5 mA)
-     - 5.3
-     - 5.3
-   * - strap fed from both ends (10.6 ohm, 4.7 mA spread along it)
-     - 6.3
-     - 6.3
+   * - bar, tap to the point midway between taps (395 um, 0.83 ohm, 12.5 mA)
+     - 5.2
+     - 5.2
+   * - strap fed from both ends (10.4 ohm, 4.8 mA spread along it)
+     - 6.2
+     - 6.2
    * - jumpers (0.29 ohm of Metal5 and two landings of 0.33 ohm, 2.4 mA)
      - 
      - 2.3
@@ -687,14 +703,14 @@ Static drop
      - 0.3
      - 0.3
    * - total
-     - 11.9 (0.99%)
-     - 14.2 (1.18%)
-   * - total with power scaled by the trial's cell area (x 1.26)
-     - 14.9 (1.24%)
-     - 17.8 (1.48%)
+     - 11.7 (0.98%)
+     - 14.0 (1.17%)
+   * - total with power scaled by the synthesized cell area (x 1.16)
+     - 13.6 (1.13%)
+     - 16.3 (1.36%)
 
 Both rails stay under the 19.2 mV limit, with the least margin on VSS.
-The bars are the largest single term, and doubling them to 20 um would take 2.7 mV off both rails for about 23 um more margin at each edge.
+The straps are the largest term and the bars the next, and doubling the bars to 20 um would take 2.6 mV off both rails for about 23 um more margin at each edge.
 Resistances are the technology LEF's (TopMetal1 0.021 ohm/sq, Metal5 0.103 ohm/sq, TopVia1 4 ohm a cut).
 In the chip the block's drop adds to the drop of the chip's grid up to the taps, and the limit here is the block's share.
 
