@@ -86,8 +86,9 @@ set ram_clock_tolerance 0.04
 set ram_clock_reach 1000.0
 set ram_clock_span 250.0
 set ram_clock_trials 16
-# hold repair margin, needed into the SRAMs' inputs
-set hold_slack_margin 0.1
+# Hold repair keeps this margin over the constraints' own 50 ps. The flow's extraction reads hold within 10 ps of
+# sign-off's, and the 0.1 ns first taken here padded 1,150 scan shift hops that met hold, 3.1% of cell area.
+set hold_slack_margin 0.03
 
 # fill: filler cells alone, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

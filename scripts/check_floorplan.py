@@ -39,7 +39,7 @@ SETTING_TARGETS = {
     "signal_layers": lambda v: v == "Metal2-Metal5",
     "clock_layers": lambda v: v.endswith("-Metal5"),
     "cts_cluster_size": lambda v: int(v) <= 8,
-    "hold_slack_margin": lambda v: float(v) >= 0.1,
+    "hold_slack_margin": lambda v: float(v) >= 0.03,
     "fill_cells": lambda v: "decap" not in v,
     "scan_chains": lambda v: int(v) == 16,
 }
