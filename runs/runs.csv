@@ -6,3 +6,9 @@ place-1,2026-12-24,00dea55,placement,0.233,0,-0.65,,,,ideal clocks; hold at tabl
 route-1,2026-12-24,before 39412ff,detailed route,0.432,0,-0.003,0,2640,3268259,TopVia1 minimum-cut markers on the VSS jumpers
 route-2,2026-12-24,39412ff,detailed route,0.322,0,0.113,0,0,3289025,jumper cuts as one via; flow timing at 8 scenes
 signoff-2,2026-12-24,39412ff,whole sign-off,0.166,,-0.423,0,0,3289025,SIGNOFF FAIL: drc slack clocks electrical record
+route-5,2026-12-24,before 7515b95,global route,-1.244,,,0,,,LEF via resistance; incremental routes after repair; stopped
+route-6,2026-12-24,before 7515b95,global route,-4.491,,,0,,,full route after each round; root buffer moved to the clock pin; stopped
+ci-1,2026-12-24,895faf2,global route,-1.608,,,0,,,clean checkout in CI; stopped at the global-route gate
+route-7,2026-12-24,before 7515b95,global route,-3.561,-4990,-0.556,0,,3345218,3771 edges over adjusted capacity; slew repair each round chained the reset tree; stopped
+route-8,2026-12-24,7515b95,detailed route,0.184,0,0.118,0,0,3331810,layer adjustments 0.4/0.3/0.1/0.1; 950 edges over; hold cells 3.07% at 0.1 ns margin
+signoff-3,2026-12-24,7515b95,sign-off slack clocks electrical,0.125,,0.108,0,0,3331810,route-8 final layout; slack and electrical pass
