@@ -12,3 +12,5 @@ ci-1,2026-12-24,895faf2,global route,-1.608,,,0,,,clean checkout in CI; stopped 
 route-7,2026-12-24,before 7515b95,global route,-3.561,-4990,-0.556,0,,3345218,3771 edges over adjusted capacity; slew repair each round chained the reset tree; stopped
 route-8,2026-12-24,7515b95,detailed route,0.184,0,0.118,0,0,3331810,layer adjustments 0.4/0.3/0.1/0.1; 950 edges over; hold cells 3.07% at 0.1 ns margin
 signoff-3,2026-12-24,7515b95,sign-off slack clocks electrical,0.125,,0.108,0,0,3331810,route-8 final layout; slack and electrical pass
+route-9,2026-12-24,2ba9b9b,detailed route,0.175,0,0.041,0,0,3284911,hold margin 0.03; hold cells 1.40%; regions up to 0.716 dense at placement
+route-10,2026-12-24,after 8db8c5c,global route,-1.352,-169.3,-0.378,0,,,placement density 0.65; regions at most 0.662; reset recovery -1.35 ns; stopped

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Hold a floorplanned, placed or routed layout, and the flow's settings, to the floorplan targets.
 
-usage: check_floorplan.py STAGE_DIR [--placed | --final]
+usage: check_floorplan.py STAGE_DIR [--placed | --final] [--density]
 
 STAGE_DIR holds the stage's DEF (tabouret_bcr.def) and, after the floorplan, its pin list (pin_order.tsv). The
 kit's LEF files are found from PLATFORM_DIR, SRAM_DIR and RAM_MASTERS, as the flow finds them. Every failed
-target is printed, and the exit code is 1 if there is one; a file that can't be read fails too.
+target is printed, and the exit code is 1 if there is one; a file that can't be read fails too. A placed layout's
+density by region is printed, and with --density a placed stage also fails a region over the bar. The flow's
+stage gates leave that bar to the project's own checks.
 """
 import math
 import os
@@ -20,6 +22,7 @@ PIN_ORDER = pathlib.Path("flow/pin_order.tsv")
 # targets of the floorplan
 UTILIZATION = (0.60, 0.64)
 PLACED_UTILIZATION_MAX = 0.72
+REGION_DENSITY_MAX = 0.70
 ASPECT = (1.9, 2.1)
 TABLE_WEST_EDGE = (435.0, 465.0)
 TABLE_EAST_EDGE_MAX = 2620.0
@@ -153,6 +156,60 @@ def facing(orient, pin_edge):
     return turn.get(orient, {}).get(pin_edge)
 
 
+def regions(core, boxes, tables, records):
+    """The placement regions in die coordinates, bounded by the core and the RAMs as the layout has them."""
+    table_boxes = [boxes[name] for name in tables.values()]
+    west, east = min(b[0] for b in table_boxes), max(b[2] for b in table_boxes)
+    columns = [[boxes[tables[(lane, index)]] for lane in range(4)] for index in range(3)]
+    cuts = [west]
+    for left, right in zip(columns, columns[1:]):
+        cuts.append((max(b[2] for b in left) + min(b[0] for b in right)) / 2)
+    cuts.append(east)
+
+    middle = (core[1] + core[3]) / 2
+    row_a = [boxes[tables[(lane, index)]] for lane in (0, 1) for index in range(3)]
+    row_b = [boxes[tables[(lane, index)]] for lane in (2, 3) for index in range(3)]
+    bands = [(max(b[3] for b in row_a), core[3]), (middle, min(b[1] for b in row_a)),
+             (max(b[3] for b in row_b), middle), (core[1], min(b[1] for b in row_b))]
+
+    # record pairs from north to south leave four channels
+    record_boxes = [boxes[records[s]] for s in range(6)]
+    record_west, record_east = min(b[0] for b in record_boxes), max(b[2] for b in record_boxes)
+    pairs = [record_boxes[s:s + 2] for s in (0, 2, 4)]
+    tops = [core[3]] + [min(b[1] for b in pair) for pair in pairs]
+    bottoms = [max(b[3] for b in pair) for pair in pairs] + [core[1]]
+
+    found = [("west strip", (core[0], core[1], west, core[3]))]
+    for lane, (low, high) in enumerate(bands):
+        for index, third in enumerate(("address", "attributes", "start time")):
+            found.append((f"lane {lane} {third}", (cuts[index], low, cuts[index + 1], high)))
+    found.append(("merge column", (east, core[1], record_west, core[3])))
+    for channel, (top, bottom) in enumerate(zip(tops, bottoms)):
+        found.append((f"record channel {channel}", (record_west, bottom, record_east, top)))
+    found.append(("output strip", (record_east, core[1], core[2], core[3])))
+    return found
+
+
+def covered_area(box, obstacles):
+    """The area of box under any of the obstacles, overlaps counted once."""
+    clipped = [(max(o[0], box[0]), max(o[1], box[1]), min(o[2], box[2]), min(o[3], box[3])) for o in obstacles]
+    clipped = [c for c in clipped if c[0] < c[2] and c[1] < c[3]]
+    xs = sorted({x for c in clipped for x in (c[0], c[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((c[1], c[3]) for c in clipped if c[0] <= left and c[2] >= right)
+        covered, reach = 0.0, None
+        for low, high in spans:
+            if reach is None or low > reach:
+                covered += high - low
+                reach = high
+            elif high > reach:
+                covered += high - reach
+                reach = high
+        area += covered * (right - left)
+    return area
+
+
 def trace_chains(layout, chains):
     """Follow each chain from its scan input through scan data and latch inputs, and the buffers that repair put
     on the way, to its scan output."""
@@ -229,6 +286,7 @@ def main(argv):
     stage = pathlib.Path(argv[1])
     final = "--final" in argv[2:]
     placed = "--placed" in argv[2:] or final
+    density_bar = "--density" in argv[2:]
     failures = Failures()
 
     platform = os.environ.get("PLATFORM_DIR")
@@ -331,6 +389,42 @@ def main(argv):
     if placed:
         unplaced = [name for name, c in components.items() if c[1] is None]
         failures.check(not unplaced, f"{len(unplaced)} cells are not placed, such as {' '.join(unplaced[:3])}")
+
+    # density by region, over the area that RAMs and blockages leave free
+    if placed:
+        obstacles = list(boxes.values()) + layout["blockages"]
+        measured = regions(core, boxes, tables, records)
+        cell_area = [0.0] * len(measured)
+        counted = 0
+        for _, (master, x, y, orient) in placed_cells:
+            if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            width, height = macros[master]["width"], macros[master]["height"]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            cx, cy = x + width / 2, y + height / 2
+            for index, (_, box) in enumerate(measured):
+                if box[0] <= cx < box[2] and box[1] <= cy < box[3]:
+                    cell_area[index] += width * height
+                    counted += 1
+                    break
+        failures.check(counted, "no placed cell lies in a region, so density can't be measured")
+        print(f"{'region':<24}{'x (um)':>20}{'y (um)':>20}{'free mm2':>10}{'cell mm2':>10}{'density':>9}")
+        for (region, box), cells in zip(measured, cell_area):
+            free = (box[2] - box[0]) * (box[3] - box[1]) - covered_area(box, obstacles)
+            if free <= 0:
+                failures.append(f"{region} has no free area")
+                continue
+            density = cells / free
+            x0, x1 = box[0] - core[0], box[2] - core[0]
+            y0, y1 = box[1] - core[1], box[3] - core[1]
+            print(f"{region:<24}{x0:>9.2f} to{x1:>8.2f}{y0:>9.2f} to{y1:>8.2f}"
+                  f"{free / 1e6:>10.3f}{cells / 1e6:>10.3f}{density:>9.3f}")
+            if density_bar and not final:
+                failures.check(density <= REGION_DENSITY_MAX,
+                               f"{region} is {density:.3f} dense over its free area, above {REGION_DENSITY_MAX:.2f}")
+        if final or not density_bar:
+            print(f"density: the {REGION_DENSITY_MAX:.2f} bar applies at placement with --density")
 
     # pins by edge
     signal = {name: shapes[0] for name, shapes in layout["pins"].items() if shapes and not shapes[0][3]}

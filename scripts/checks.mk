@@ -9,7 +9,7 @@ CHECK_MODES := func shift capture bist
 CHECK_OPENROAD = $(OPENROAD) -threads 1 -no_splash -exit
 export PDK_ROOT
 
-CHECKS := check-clocks check-hold check-scan check-floorplan check-power check-topmetal2
+CHECKS := check-clocks check-hold check-scan check-floorplan check-density check-power check-topmetal2
 .PHONY: checks $(CHECKS) $(addprefix check-clocks-,$(CHECK_MODES))
 
 # all checks, each to its end
@@ -42,6 +42,10 @@ check-scan:
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT_DIR) --final
+
+# cell density by region at placement, before the tree and the repairs
+check-density:
+	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/place --placed --density
 
 check-topmetal2:
 	$(PYTHON) scripts/check_topmetal2.py $(CHECK_GDS) --top $(TOP)
