@@ -82,6 +82,26 @@ class Shapes:
                 yield box, payload
 
 
+def joined_widths(shapes, xa, ya, xb, yb):
+    """Widths of the wires that cover an axis-aligned segment between them, or nothing if a gap is left."""
+    span = (min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb))
+    along = 0 if ya == yb else 1
+    pieces = []
+    for box, _ in shapes.overlapping(span):
+        across = (ya, box[1], box[3]) if along == 0 else (xa, box[0], box[2])
+        if across[1] - TOLERANCE <= across[0] <= across[2] + TOLERANCE:
+            pieces.append((box[along], box[along + 2], (box[3] - box[1]) if along == 0 else (box[2] - box[0])))
+    reach = span[along]
+    widths = []
+    for low, high, width in sorted(pieces):
+        if low > reach + TOLERANCE:
+            break
+        if high > reach:
+            reach = high
+            widths.append(width)
+    return [min(widths)] if widths and reach + TOLERANCE >= span[along + 2] else []
+
+
 def def_vias(text, units, layers, order):
     vias = {}
     match = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.S | re.M)
@@ -345,6 +365,9 @@ def main():
                 widths = [(box[3] - box[1]) if ya == yb else (box[2] - box[0])
                           for box, _ in wires[(net, layer_a)].at(xa, ya)
                           if box[0] - TOLERANCE <= xb <= box[2] + TOLERANCE and box[1] - TOLERANCE <= yb <= box[3] + TOLERANCE]
+                if not widths:
+                    # a segment can span the joint of two collinear wires, judged then at the narrower one
+                    widths = joined_widths(wires[(net, layer_a)], xa, ya, xb, yb)
                 if not widths:
                     unmatched.append(row)
                     continue
