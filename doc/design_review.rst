@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Each row is a fault that the plan's review showed with a failing case, and the plan and the specification were changed as the fix column says.
 Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan.
-A run named in the last column is a testbench run (``test=NAME``) or a flow run, and "planned" marks a run that does not exist yet.
+A run named in the last column is a testbench run (``test=NAME``) or a flow run.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ A run named in the last column is a testbench run (``test=NAME``) or a flow run,
      - The 512x32 RAM gives read data 6.56 to 6.73 ns after its clock at the slow corner, where 5.3 to 5.5 ns had been assumed for every RAM. With 0.23 ns uncertainty and 5% derate about 0.2 ns is left, so an output register up to 1.5 mm away or a self-test compare in the read cycle fails.
      - high
      - Each RAM's read data is captured in flops beside its pins and used a cycle later, and the RAM clock pins run 0.3 to 0.5 ns early.
-     - RAM read-path slack (planned)
+     - RAM read-path slack in sign-off, signoff-4
    * - R2
      - On the in-order bus, single-beat tenures 7 and 8 with beats in consecutive records both give their beat to tenure 7, because the beat count is known only at L4 when L2 picks the index.
      - high
@@ -59,17 +59,17 @@ A run named in the last column is a testbench run (``test=NAME``) or a flow run,
      - The start-time RAM's third of a band is 702.83 x 335 um (0.235 mm2), while an 8-entry FIFO and the data comparators at NPRED = 10 need 2,784 flops (0.177 mm2), over 100% with their logic, tree and repair.
      - high
      - Data is compared in two 32-bit halves beside the address and attribute RAMs, and the match FIFO reaches into the merge column.
-     - density map per region (planned), placement
+     - density by region at placement (``make check-density``), route-9
    * - R10
      - With skew measured over flops and RAM pins together, a 0.4 ns RAM advance leaves 0.2 ns for all the flops, where trees of this size on the kit spread 0.27 to 0.35 ns. Without the advance each RAM input needs about 0.7 ns of delay cells.
      - medium
      - Skew is held over flops and latches, and the RAM clock pins form their own group 0.3 to 0.5 ns early, with the reason written in the physical design.
-     - clock script (planned)
+     - clock script and hold-cell share (``make checks``), route-9
    * - R11
      - With both rails' edge bars on TopMetal1, the outer rail's straps must cross the inner bar on the same layer, so they short or stop short.
      - medium
      - The outer rail's straps pass under the inner bar on Metal5 jumpers, sized with their TopVia1 cuts to 70% of the DC limits.
-     - grid script (planned)
+     - sign-off grid and drc, current density script, signoff-4
    * - R12
      - ``cells = 210000`` lets up to 315,000 synthesized cells pass the size check, twice what the machine signs off at 130 nm.
      - medium
@@ -100,3 +100,28 @@ A run named in the last column is a testbench run (``test=NAME``) or a flow run,
      - medium
      - A self-test run clears the lane enables, so software enables the lanes again from a common time.
      - bist
+
+Results on the routed layout
+----------------------------
+
+R1, R9, R10 and R11 were run on the routed layout of route-9 and its whole sign-off run (signoff-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Run
+     - Result
+   * - R1
+     - sign-off slack, every mode and corner
+     - Setup met at the slow corner with +0.176 ns worst slack, the RAM read paths included. The record RAM of slice 0 is fed only 0.06 ns ahead of its capture flops, where no early tree net lies within reach, and its read path still meets setup.
+   * - R9
+     - cell density by region at placement
+     - The start-time thirds are at 0.614 to 0.697, under the 70% bar. Three other thirds are over it, at 0.702 (lane 0 attributes), 0.716 (lane 1 address) and 0.711 (lane 3 attributes), and the miss is open.
+   * - R10
+     - clock script, every mode and corner, and hold cells
+     - Skew over flops and latches is 0.267 ns at the slow corner in func and bist and 0.364 ns in shift and capture, and insertion is at most 2.726 ns. Hold cells take 1.40% of the cell area. The RAM clock pins are 0.06 to 0.53 ns ahead of their capture flops at the slow corner and 0.03 to 0.25 ns at the fast one, so the 0.3 to 0.5 ns window is missed: 12 pins at the slow corner and all 72 at the fast one.
+   * - R11
+     - sign-off grid, drc and ir, and the current density script
+     - Grid, drc and ir pass, with a static drop of 0.52%. The busiest supply segment carries 51% of its DC limit at 1.25 times the sign-off current, under the 70% bar.
