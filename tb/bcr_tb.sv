@@ -1901,7 +1901,7 @@ module bcr_tb;
     // Every lane counts on every other record, so that each counter also waits at 0xFFFF. The split lanes
     // alternate an address on an open tag, with its first beat, and a beat on a free tag. In-order lane 1
     // alternates both qualifiers with nothing open and a beat, and lane 3 keeps 16 tenures open and sends
-    // both qualifiers.
+    // both qualifiers. Data bit 55 is set in even steps only.
     task count_steps(int n, int gap);
       int sent = 0;
       int busy_tag [LANES];
@@ -1920,7 +1920,7 @@ module bcr_tb;
             bit data_phase = 1;
             int tag = 0;
             int beats = 1;
-            bit [63:0] data = {~MATCH_MARK, 56'(rand64())};
+            bit [63:0] data = {~MATCH_MARK, even, 55'(rand64())};
             if (agent[k].cfg.split) begin
               address_phase = even;
               tag = even ? busy_tag[k] : free_tag[k];
@@ -1951,6 +1951,16 @@ module bcr_tb;
       ready_mode = 1;
       start_lanes(4'hF);
 
+      // Lane 3 predicate 5 matches the beats of even steps, 65,592 in all, so that HITS ends with bit 16 set.
+      // These records outrun the record output and stretch the count by about half.
+      begin
+        predicate_t v = no_predicate();
+        v.enable = 1;
+        v.data_value[55] = 1'b1;
+        v.data_mask[55] = 1'b1;
+        set_predicate(3, 5, v);
+      end
+
       // counters past 0xFFFF, on lanes that take an edge in every record
       count_steps(131200, 32000);
       quiet_step(4'hF, 1);
@@ -1958,7 +1968,10 @@ module bcr_tb;
       for (int i = 0; i < LANES; i++) begin
         note($sformatf("lane %0d counts %0d ERR_BEAT, %0d ERR_ADDR, %0d CYCLES", i, model[i].err_beat, model[i].err_addr, model[i].cycles));
       end
-      check_counters(1'b0);
+      note($sformatf("lane 3 predicate 5 counts %0d HITS", model[3].hits[5]));
+      if (model[3].hits[5] < 32'h1_0000 || model[3].hits[5] > 32'h1_FFFF) fail($sformatf("stimulus: %0d hits on lane 3 predicate 5", model[3].hits[5]));
+      check_counters(1'b1);
+      set_predicate(3, 5, marker_predicate());
 
       k = default_knobs();
       k.match_permille = 300;
@@ -2464,6 +2477,28 @@ module bcr_tb;
       registers_at_reset();
       tap_dr(64'h0, 32, captured);
       if (captured[31:0] !== IDCODE_VALUE) fail("IDCODE after all resets");
+
+      // rst_core_n in a run of trigger flags on lane 0, after which no flag may come
+      mixed_lanes(1'b1);
+      set_predicate(0, 0, marker_predicate());
+      start_lanes(4'hF);
+      directed(4'hF, 4'b0001, 1, 8'h30, 16);
+      repeat (16) directed(4'hF, 4'b0001, 2, 8'h30, 0);
+      begin
+        int flags = 0;
+        for (int n = 0; n < 200 && flags < 3; n++) begin
+          @(negedge clk_core);
+          flags = trig_flag[0] === 1'b1 ? flags + 1 : 0;
+        end
+        if (flags < 3) fail("stimulus: no run of trigger flags on lane 0");
+      end
+      #(below(7000) / 1000.0);
+      core_reset(200.0);
+      fork
+        after_core_reset();
+        after_release();
+      join
+      core_cycles(40);
 
       // each reset in each cycle of a write and of a read handshake
       reg_write(pred_reg(0, 0, REG_ADDR_VALUE), 32'h0);
