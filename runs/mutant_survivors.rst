@@ -1,0 +1,27 @@
+Surviving mutants
+=================
+
+Sign-off's mutation check passed its bars on route-9 (signoff-4) with four survivors.
+Each was applied by hand to a copy of the RTL outside the repository and run through all twelve bench runs, and the specification was read for what the ports must show in its case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Outcome
+   * - 94 (control)
+     - bit 0 of the upper half of lane 3's predicate 5 hit counter held at 0
+     - caught: the wrap run now carries that counter to 65,592 and reads every ``HITS`` back (0x00000038 read, 0x00010038 expected)
+   * - 24 (all)
+     - ``u_lane0.u_trigger.hop1`` without its reset
+     - survives: the flag stage loads the already cleared stage before it at the first clock edge inside the reset, which the reset synchronizer guarantees, and the next stage stays in reset past that edge; a new case in the resets run resets the core with flags in flight and passes with the mutant
+   * - 13 (all)
+     - the self-test hold term left out of lane 3's watermark
+     - survives: the watermark differs after a self-test (0x1de6 against 0x1dcb), but the merge reads only enabled lanes' watermarks, and enabling clears them a cycle later while the merge is empty
+   * - 109 (control)
+     - ``s3_valid`` held at 1 where stage 4 takes its data
+     - survives: stage 4's data differs only when stage 3 took a record while held, and stage 4 is then invalid and loaded again before it is used
+
+The run after the change (signoff-mut2, ``--only lock,design,bench,mutants,coverage``) caught 28 of 30 mutants in all modules and 19 of 20 in control logic, with 3 of each proved equivalent, and the twelve bench runs took 12.3 s together.
+Survivors 13, 24 and 109 stay listed: no test at the ports under the interface's rules was found that shows them.
