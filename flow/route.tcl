@@ -13,6 +13,8 @@ set block [ord::get_db_block]
 set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set route_repair_rounds 3
 set route_max_slew 0.8
+# the libraries' 2.507 ns, less the 12% more capacitance that sign-off's slow corner puts on the extracted wires
+set extracted_max_slew 2.2
 # clock nets may run this much over their bounding box before other nets give way
 set clock_detour 1.5
 set clock_slack_length 50.0
@@ -107,12 +109,31 @@ extract_for_timing $out/$::env(TOP).spef
 file mkdir $out/detailed
 stage_reports $block $out/detailed
 
-# Setup and hold on the extracted wires, which read better than the global routes' estimates, with the cells
-# that the repairs add or resize routed in place, until both are met or the rounds run out.
-for {set round 0} {$round < $route_repair_rounds && ([worst_setup] < 0 || [worst_hold] < $hold_slack_margin)} \
-    {incr round} {
+# Slew, setup and hold on the extracted wires, which read better than the global routes' estimates, with the
+# cells that the repairs add or resize routed in place, until all are met or the rounds run out. A few nets that
+# detailed routing stretched reached 2.8 ns at sign-off's slow corner, over the libraries' 2.5. The global routes' tighter edge limit is
+# left behind here: repaired on extracted wires, its 400 nets took a round whose routing ended with shorts.
+foreach mode $modes {
+    set_mode $mode
+    set_max_transition $extracted_max_slew [current_design]
+}
+set_mode func
+proc slew_misses {} {
+    set misses 0
+    foreach mode $::modes {
+        set_mode $mode
+        incr misses [sta::max_slew_violation_count]
+    }
+    set_mode func
+    return $misses
+}
+for {set round 0} {$round < $route_repair_rounds && ([slew_misses] || [worst_setup] < 0 \
+    || [worst_hold] < $hold_slack_margin)} {incr round} {
     set area_before [design_cell_area $block]
     global_route -start_incremental
+    if {[slew_misses]} {
+        repair_design
+    }
     if {[worst_setup] < 0} {
         repair_timing -setup
     }
@@ -125,7 +146,7 @@ for {set round 0} {$round < $route_repair_rounds && ([worst_setup] < 0 || [worst
     puts [format "route: extracted repair round %d added %.0f um2" $round [expr {[design_cell_area $block] - $area_before}]]
     extract_for_timing $out/$::env(TOP).spef
 }
-puts [format "route: extracted setup %.3f ns, hold %.3f ns" [worst_setup] [worst_hold]]
+puts [format "route: extracted setup %.3f ns, hold %.3f ns, %d slew misses" [worst_setup] [worst_hold] [slew_misses]]
 check_antennas -report_file $out/antenna.rpt
 
 write_def $out/$::env(TOP).def

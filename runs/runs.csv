@@ -14,3 +14,6 @@ route-8,2026-12-24,7515b95,detailed route,0.184,0,0.118,0,0,3331810,layer adjust
 signoff-3,2026-12-24,7515b95,sign-off slack clocks electrical,0.125,,0.108,0,0,3331810,route-8 final layout; slack and electrical pass
 route-9,2026-12-24,2ba9b9b,detailed route,0.175,0,0.041,0,0,3284911,hold margin 0.03; hold cells 1.40%; regions up to 0.716 dense at placement
 route-10,2026-12-24,after 8db8c5c,global route,-1.352,-169.3,-0.378,0,,,placement density 0.65; regions at most 0.662; reset recovery -1.35 ns; stopped
+signoff-4,2026-12-24,2ba9b9b,whole sign-off,0.176,,0.025,0,0,3284911,route-9; SIGNOFF FAIL on electrical slew alone (4 pins at 2.63 to 2.77 ns); 28 checks pass
+route-11,2026-12-24,after a1ffeb6,detailed route,,,,0,47,,slew repaired on extracted wires at 0.8 ns; 398 nets; third detailed route ended with 47 markers; extraction refused
+route-12,2026-12-24,after a1ffeb6,detailed route,0.174,0,0.041,0,0,,slew limit 2.5 ns on extracted wires found nothing; the flow reads 2.45 ns where sign-off's slow corner reads 2.77
