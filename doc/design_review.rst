@@ -89,17 +89,17 @@ A run named in the last column is a testbench run (``test=NAME``) or a flow run.
      - The source rule bounded the time between a lane's records but not the difference between lanes' times, so lanes could drift more than 2^31 ticks apart, where the sign comparison orders records wrongly.
      - medium
      - Source rule 3 of the interface keeps enabled lanes within 2^30 ticks, and the testbench asserts rules 2 and 3 at the transition input in every run.
-     - every run, merge
+     - every run, merge; model test ``test_lanes_2_to_the_30_apart_keep_order``
    * - S4
      - Changing lane enables while records flow could lose records still in a disabled lane's pipeline or FIFO, or stall the merge on a disabled lane's watermark.
      - high
      - Disabled lanes' watermarks are ignored and their pipelines and FIFOs drain. Enables are set only when all lanes are disabled and drained, and doing so clears every lane's time.
-     - merge, output
+     - merge, output; model test ``test_disabled_lanes_release_a_waiting_match``
    * - S5
      - After a self-test the lanes resumed with the time origins they had when the run cut them off, so their times no longer started together.
      - medium
      - A self-test run clears the lane enables, so software enables the lanes again from a common time.
-     - bist
+     - bist; model test ``test_self_test_clears_enables_and_lanes_restart_together``
 
 Results on the routed layout
 ----------------------------

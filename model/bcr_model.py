@@ -445,6 +445,18 @@ class Block:
             self.rejected = True
         self._write_buffer()
 
+    def self_test(self):
+        """A memory self-test run: the lane enables are cleared, and open tenures, match FIFOs
+        and the record buffer are emptied; configuration, counters and lane times are kept."""
+        self.enables = 0
+        for lane in self.lanes:
+            lane.sequence = 0
+            lane.split_open = {}
+            lane.in_order_open = deque()
+        for fifo in self.merge.fifos:
+            fifo.clear()
+        self.buffer.clear()
+
     @staticmethod
     def _write_lane(lane, field, data):
         if field == LANE_CFG:

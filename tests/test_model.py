@@ -580,6 +580,70 @@ def test_disabled_lane_drains_and_is_ignored():
     assert unit.read(model.STATUS) & model.STATUS_DRAINED
 
 
+def test_disabled_lanes_release_a_waiting_match():
+    # lane 0's match at 1,000 waits for lane 1 at 990; disabling both lanes lets it out
+    unit = make_block(enables=0x3)
+    set_predicate(unit, 0, 0)
+    unit.take(0, edge(address=True, beat=True, delta=1000))
+    unit.take(1, low(990))
+    assert unit.read(model.RECORDS) == 0
+    unit.write(model.CTRL, 0x0)
+    assert unit.read(model.RECORDS) == 1
+    assert model.CycleRecord.unpack(unit.drain()[0]).time == 1000
+
+    # lane 2 cannot join running lanes; enabling from all zero starts every time at 0
+    unit.write(model.CTRL, 0x3)
+    unit.take(0, low(5))
+    unit.write(model.CTRL, 0x7)
+    assert unit.read(model.CTRL) == 0x3 and unit.read(model.STATUS) & model.STATUS_REJECTED
+    unit.write(model.CTRL, 0x0)
+    unit.write(model.CTRL, 0x7)
+    assert [lane_register(unit, model.TIME, lane) for lane in range(3)] == [0, 0, 0]
+
+
+def test_lanes_2_to_the_30_apart_keep_order():
+    # source rule 3 at its limit: a quiet lane 2^30 ticks ahead still orders after the busy lane
+    unit = make_block(enables=0x3)
+    set_predicate(unit, 0, 0)
+    set_predicate(unit, 1, 0)
+    for _ in range(1 << 14):
+        unit.take(1, low(0xFFFF))
+    unit.take(1, low(1 << 14))
+    assert lane_register(unit, model.TIME, 1) == 1 << 30
+    unit.take(1, edge(address=True, beat=True, delta=0))
+    unit.take(0, edge(address=True, beat=True, delta=10))
+    assert unit.read(model.RECORDS) == 1
+    written = [model.CycleRecord.unpack(word) for word in unit.drain()]
+    assert [(record.lane, record.time) for record in written] == [(0, 10)]
+    # past 2^31 the sign of the difference flips and time 10 compares as the later one,
+    # which rule 3 keeps the source from
+    assert model.later(10, (1 << 31) + 11)
+    assert not model.later(10, (1 << 30) + 11)
+
+
+def test_self_test_clears_enables_and_lanes_restart_together():
+    unit = make_block(enables=0x3)
+    set_predicate(unit, 0, 0)
+    set_predicate(unit, 1, 0)
+    unit.take(0, low(1000))
+    unit.take(1, low(400))
+    unit.take(0, edge(address=True, length=2))
+    unit.self_test()
+    assert unit.read(model.CTRL) == 0
+    assert unit.read(model.STATUS) & model.STATUS_DRAINED
+    assert lane_register(unit, model.OPEN) == 0
+    assert unit.lanes[0].predicates[0].enabled
+    with pytest.raises(RuntimeError):
+        unit.take(0, low())
+    # the lanes are enabled again from a common time, so the later record is written last
+    unit.write(model.CTRL, 0x3)
+    unit.take(1, edge(address=True, beat=True, delta=5))
+    unit.take(0, edge(address=True, beat=True, delta=10))
+    unit.take(1, low(10))
+    written = [model.CycleRecord.unpack(word) for word in unit.drain()]
+    assert [(record.lane, record.time) for record in written] == [(1, 5), (0, 10)]
+
+
 def test_buffer_full_holds_merge():
     unit = make_block()
     set_predicate(unit, 0, 0)
