@@ -17,3 +17,7 @@ route-10,2026-12-24,after 8db8c5c,global route,-1.352,-169.3,-0.378,0,,,placemen
 signoff-4,2026-12-24,2ba9b9b,whole sign-off,0.176,,0.025,0,0,3284911,route-9; SIGNOFF FAIL on electrical slew alone (4 pins at 2.63 to 2.77 ns); 28 checks pass
 route-11,2026-12-24,after a1ffeb6,detailed route,,,,0,47,,slew repaired on extracted wires at 0.8 ns; 398 nets; third detailed route ended with 47 markers; extraction refused
 route-12,2026-12-24,after a1ffeb6,detailed route,0.174,0,0.041,0,0,,slew limit 2.5 ns on extracted wires found nothing; the flow reads 2.45 ns where sign-off's slow corner reads 2.77
+route-13,2026-12-24,731313c,detailed route,0.174,0,0.041,0,0,3284873,slew repaired on extracted wires at 2.2 ns; 5 nets; skew 0.377 ns; hold cells 1.40%; rebuilt unchanged on a clean checkout (CI run of 731313c)
+route-14,2026-12-24,after 2608c2c,detailed route,0.458,0,0.069,0,0,3342069,density guides 0.66 in every lane third; densest 0.667 at placement; five global-route rounds; skew 0.651 ns; hold cells 3.10%; not kept
+route-15,2026-12-24,after 2608c2c,detailed route,0.350,0,0.047,0,0,3286913,density guides 0.68; densest 0.700 at placement; skew 0.715 ns; hold cells 1.46%; not kept
+route-16,2026-12-24,after 2608c2c,detailed route,0.151,0,0.069,0,0,3316799,density guides 0.66 0.66 0.685; densest 0.695; 4 slew misses; skew 1.020 ns and insertion 3.027 ns; not kept
