@@ -104,7 +104,7 @@ A run named in the last column is a testbench run (``test=NAME``) or a flow run.
 Results on the routed layout
 ----------------------------
 
-R1, R9, R10 and R11 were run on the routed layout of route-9 and its whole sign-off run (signoff-4).
+R1, R9, R10 and R11 were run on the routed layout of route-13 (commit 731313c) and its whole sign-off run (signoff-6, SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +118,10 @@ R1, R9, R10 and R11 were run on the routed layout of route-9 and its whole sign-
      - Setup met at the slow corner with +0.176 ns worst slack, the RAM read paths included. The record RAM of slice 0 is fed only 0.06 ns ahead of its capture flops, where no early tree net lies within reach, and its read path still meets setup.
    * - R9
      - cell density by region at placement
-     - The start-time thirds are at 0.614 to 0.697, under the 70% bar. Three other thirds are over it, at 0.702 (lane 0 attributes), 0.716 (lane 1 address) and 0.711 (lane 3 attributes), and the miss is open.
+     - The start-time thirds are at 0.614 to 0.697, under the 70% bar. Three other thirds are over it, at 0.702 (lane 0 attributes), 0.716 (lane 1 address) and 0.711 (lane 3 attributes), and the miss is open. Density guides in the lane thirds met the bar in route-14 to route-16 but spread the match FIFO, and skew or hold cells then missed their targets, so they were not kept.
    * - R10
      - clock script, every mode and corner, and hold cells
-     - Skew over flops and latches is 0.267 ns at the slow corner in func and bist and 0.364 ns in shift and capture, and insertion is at most 2.726 ns. Hold cells take 1.40% of the cell area. The RAM clock pins are 0.06 to 0.53 ns ahead of their capture flops at the slow corner and 0.03 to 0.25 ns at the fast one, so the 0.3 to 0.5 ns window is missed: 12 pins at the slow corner and all 72 at the fast one.
+     - Skew over flops and latches is 0.271 ns at the slow corner in func and bist and 0.377 ns in shift and capture, and insertion is at most 2.740 ns. Hold cells take 1.40% of the cell area. The RAM clock pins are 0.06 to 0.53 ns ahead of their capture flops at the slow corner and 0.03 to 0.26 ns at the fast one, so the 0.3 to 0.5 ns window is missed: 12 pins at the slow corner and all 72 at the fast one.
    * - R11
      - sign-off grid, drc and ir, and the current density script
      - Grid, drc and ir pass, with a static drop of 0.52%. The busiest supply segment carries 51% of its DC limit at 1.25 times the sign-off current, under the 70% bar.

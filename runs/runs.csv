@@ -21,3 +21,5 @@ route-13,2026-12-24,731313c,detailed route,0.174,0,0.041,0,0,3284873,slew repair
 route-14,2026-12-24,after 2608c2c,detailed route,0.458,0,0.069,0,0,3342069,density guides 0.66 in every lane third; densest 0.667 at placement; five global-route rounds; skew 0.651 ns; hold cells 3.10%; not kept
 route-15,2026-12-24,after 2608c2c,detailed route,0.350,0,0.047,0,0,3286913,density guides 0.68; densest 0.700 at placement; skew 0.715 ns; hold cells 1.46%; not kept
 route-16,2026-12-24,after 2608c2c,detailed route,0.151,0,0.069,0,0,3316799,density guides 0.66 0.66 0.685; densest 0.695; 4 slew misses; skew 1.020 ns and insertion 3.027 ns; not kept
+signoff-5,2026-12-24,731313c,whole sign-off,,,,,,,route-13; stopped by the kernel for memory after 22 minutes with a placement run beside it; no verdict
+signoff-6,2026-12-25,731313c,whole sign-off,0.176,,0.025,0,0,3284873,route-13; SIGNOFF PASS; 29 checks pass

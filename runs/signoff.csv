@@ -1,16 +1,16 @@
 name,figure,value
 tabouret_bcr,bench_accept_permille,1000
 tabouret_bcr,bench_cycles,3615
-tabouret_bcr,cell_area_um2,3.28491e+06
+tabouret_bcr,cell_area_um2,3.28487e+06
 tabouret_bcr,core_area_um2,7.81635e+06
 tabouret_bcr,die_area_um2,8.12659e+06
 tabouret_bcr,excepted_endpoints,128216
 tabouret_bcr,exceptions,12
-tabouret_bcr,hold_slack_ns,0.025283
+tabouret_bcr,hold_slack_ns,0.024992
 tabouret_bcr,max_delays_ns,117.692
 tabouret_bcr,period_ns,7.692
-tabouret_bcr,power_mw,137.853
-tabouret_bcr,setup_slack_ns,0.175717
+tabouret_bcr,power_mw,137.85
+tabouret_bcr,setup_slack_ns,0.175541
 tabouret_bcr,synth_cells,105770
 tabouret_bcr,timed_endpoints,408456
-tabouret_bcr,wire_length_um,1.38247e+07
+tabouret_bcr,wire_length_um,1.38036e+07
