@@ -79,3 +79,9 @@ load_ff = 30.0
 [[goal]]
 figure = "bench_accept_permille"
 min = 1000
+
+# outline frozen with the RTL: core 3,953.76 x 1,976.94 um at 62% utilization, die 3,973.92 x 2,044.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 8126000
+max = 8127000
