@@ -45,10 +45,14 @@ $(FLOORPLAN_DIR)/inputs.sha: FORCE | $(NETLIST)
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(PLACE_AND_ROUTE) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	    || (tail -n 30 $(FLOORPLAN_DIR)/floorplan.log; rm -f $@; false)
-	@cmp -s $(FLOORPLAN_DIR)/pin_order.tsv flow/pin_order.tsv || cp $(FLOORPLAN_DIR)/pin_order.tsv flow/pin_order.tsv
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DIR) || (rm -f $@; false)
 	LAYOUT_DEF=$(FLOORPLAN_DIR)/$(TOP).def LAYOUT_IMAGE=$(FLOORPLAN_DIR)/floorplan.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FLOORPLAN_DIR)/image.log 2>&1
+
+# The committed pin order is renewed only on request. The floorplan check fails where it differs from the built one.
+.PHONY: renew-pin-order
+renew-pin-order: $(FLOORPLAN_DIR)/$(TOP).odb
+	cp $(FLOORPLAN_DIR)/pin_order.tsv flow/pin_order.tsv
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DIR)/$(TOP).odb
 	@$(STAMP) $@ $(FLOORPLAN_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(FLOW_SETTINGS) flow/place.tcl flow/scan_chains.tcl flow/fanout_trees.tcl
@@ -173,9 +177,23 @@ ci-early: place
 ci-equiv: route
 	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
 
-# the whole sign-off on a layout rebuilt from the checkout, then the project's own checks
-signoff: handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k checks CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir
-	$(MAKE) gate NETLIST=$(FINAL_DIR)/$(TOP).v
-	$(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def
+# The whole sign-off on a layout rebuilt from the checkout, then the project's own checks, the gate-level benches and
+# equivalence. Every step runs to its end. An own check whose target name stands as a key in signoff/pending is
+# reported as open; any other miss fails the target, which names every step that failed.
+SIGNOFF_PENDING := signoff/pending
+SIGNOFF_STEPS = "sign-off|$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)" \
+    $(foreach check,$(CHECKS),"$(check)|$(MAKE) $(check) CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir") \
+    "gate|$(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v" \
+    "equiv|$(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def"
+
+signoff: handoff $(SCAN_DEF)
+	@failed=""; open=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%|*}; \
+	    echo "signoff: step $$name"; \
+	    if sh -c "$${step#*|}"; then continue; fi; \
+	    if grep -q "^$$name[[:space:]]" $(SIGNOFF_PENDING) 2>/dev/null; then open="$$open $$name"; else failed="$$failed $$name"; fi; \
+	done; \
+	test -z "$$open" || echo "signoff: open in $(SIGNOFF_PENDING):$$open"; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }; \
+	echo "signoff: every step passed or is listed as open"

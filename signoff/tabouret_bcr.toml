@@ -10,6 +10,15 @@ gds = "build/final/tabouret_bcr.gds"
 [decks]
 extra_rules = false
 
+# committed hand-off views, renewed only by make renew-pin-order and make renew-scan-def
+[[rebuilt]]
+committed = "flow/pin_order.tsv"
+built = "build/floorplan/pin_order.tsv"
+
+[[rebuilt]]
+committed = "doc/scan_chains.def"
+built = "build/gate/final/scan_chains.def"
+
 # modes
 [[mode]]
 name = "func"

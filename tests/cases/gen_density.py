@@ -60,7 +60,8 @@ def rows():
 
 
 def pins():
-    signal = [line.split("\t") for line in PIN_ORDER.read_text().splitlines()[1:]]
+    rows = [line for line in PIN_ORDER.read_text().splitlines() if not line.startswith("#")]
+    signal = [line.split("\t") for line in rows[1:]]
     lines = []
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         lines.append(f"    - {supply} + NET {supply} + SPECIAL + USE {use}")

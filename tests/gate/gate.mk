@@ -16,7 +16,7 @@ GATE_CELLS := $(GATE_DIR)/cells.v
 GATE_SOURCES := tb/bcr_tb_pkg.sv tests/gate/gate_tb.sv tests/gate/sg13g2_slgcp_1.v $(GATE_CELLS) \
     $(wildcard tb/models/*.v)
 
-.PHONY: gate gate-scan gate-scan-cut gate-bist gate-tap scan-def
+.PHONY: gate gate-scan gate-scan-cut gate-bist gate-tap scan-def renew-scan-def
 gate: gate-tap gate-bist gate-scan gate-scan-cut
 
 # cells from Liberty, which leaves out the clock gate
@@ -37,8 +37,11 @@ $(SCAN_DEF) $(SCAN_TABLE) &: $(GATE_LAYOUT) scripts/scan_def.tcl flow/settings.t
 	    > $(@D)/scan_def.log 2>&1 || (tail -n 20 $(@D)/scan_def.log; rm -f $(SCAN_DEF) $(SCAN_TABLE); false)
 	@tail -n 1 $(@D)/scan_def.log
 
+# The committed copy is renewed only on request, and sign-off compares it with the one built from the final layout.
 scan-def: $(SCAN_DEF)
-	@cmp -s $< doc/scan_chains.def || cp $< doc/scan_chains.def
+
+renew-scan-def: $(SCAN_DEF)
+	cp $< doc/scan_chains.def
 
 # a bench run passes only on its own pass line
 define gate_bench
