@@ -350,8 +350,8 @@ From the root the tree spreads into the lane 1 and lane 2 bands and east into th
      - at most 0.6 ns
      - every flop and latch, in every mode and corner
    * - RAM clock pins
-     - 0.3 to 0.5 ns earlier than the mean arrival at the flops
-     - A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK of all 18 RAMs (72 pins)
+     - no later than the mean arrival at the RAM's read capture flops, and at most 0.6 ns before it
+     - A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK of all 18 RAMs (72 pins), in every mode and corner
    * - leaf fan-out
      - at most 8 sinks
      - every clock buffer and gate
@@ -363,6 +363,11 @@ The RAM clock pins form their own group for two reasons.
 The 512x32 read data arrives 6.6 ns after the clock at the slow corner, and an early RAM clock gives the read path 0.24 to 0.43 ns more slack (see RAM read paths).
 The RAM inputs hold for up to 1.0 ns after the clock at the slow corner, and the same advance removes that much of the hold delay at every RAM input.
 The advance is kept out of the skew limit, because a 0.4 ns offset inside a 0.6 ns window would leave 0.2 ns for more than 30,000 flops, where trees of this size on the kit spread 0.27 to 0.35 ns.
+
+The clock feed aims at an advance of 0.3 to 0.5 ns at the slow corner.
+The advance is made of buffer delay, so it shrinks by about half from the slow to the fast corner, and no buffered feed can hold one window at both.
+The bound above is therefore what the timing needs at every corner: a RAM pin that came after its capture flops would take the read path's margin, and one more than the skew limit ahead would open a hold window that the 0.6 ns limit does not cover.
+The RAM paths' setup and hold stay with the sign-off slack at every corner, and their hold cells with the 2% share.
 
 With at most eight sinks a leaf, the synthesized netlist's 33,998 flops need at least 4,250 leaf drivers and about 610 more buffers above them.
 

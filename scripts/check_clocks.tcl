@@ -11,8 +11,12 @@ set top $::env(TOP)
 set core_clock clk_core
 set insertion_max 3.0
 set skew_max 0.6
-set advance_min 0.3
-set advance_max 0.5
+# a RAM clock pin comes no later than the mean of its capture flops, and at most the skew limit before it
+set advance_min 0.0
+set advance_max $skew_max
+set aim_corner slow
+set aim_min 0.3
+set aim_max 0.5
 set ram_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
 # corners: name, cell library, RAM library
@@ -248,6 +252,12 @@ foreach corner $corner_names {
         lappend misses [format "%s %s: %d RAM clock pins are outside %.1f to %.1f ns ahead of their capture flops, such as %s at %.3f" \
             $mode $corner [dict size $outside] $advance_min $advance_max $farthest [dict get $outside $farthest]]
     }
+    # the feed's aim at the slow corner is reported, not judged
+    set aim_text "-"
+    if {$corner eq $aim_corner && [dict size $advances]} {
+        set in_aim [dict filter $advances script {pin advance} {expr {$advance >= $aim_min && $advance <= $aim_max}}]
+        set aim_text [format "%d of %d in %.1f to %.1f" [dict size $in_aim] [dict size $advances] $aim_min $aim_max]
+    }
     set advances [dict values $advances]
     set ram_times [dict values [dict filter $times script {pin time} {expr {[dict get $sinks $pin] eq "ram"}}]]
     set on_mean [lmap time $ram_times {expr {$mean - $time}}]
@@ -286,14 +296,14 @@ foreach corner $corner_names {
         [format %.3f $skew] \
         [expr {[llength $advances] ? [format "%.3f to %.3f" [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]] : "-"}] \
         [expr {[llength $on_mean] ? [format "%.3f to %.3f" [tcl::mathfunc::min {*}$on_mean] [tcl::mathfunc::max {*}$on_mean]] : "-"}] \
-        $slew_text]
+        $slew_text $aim_text]
 }
 
 # table
-set format "%-8s %-8s %9s %8s %9s %8s %16s %16s %14s"
+set format "%-8s %-8s %9s %8s %9s %8s %16s %16s %14s  %s"
 set lines [list "parasitics: $parasitics" \
-    [format $format mode corner registers "RAM pins" "insertion" skew "RAM on capture" "RAM on mean" "clock slew"] \
-    [format $format "" "" "" "" ns ns "ns ahead" "ns ahead" "ns"]]
+    [format $format mode corner registers "RAM pins" "insertion" skew "RAM on capture" "RAM on mean" "clock slew" "feed aim"] \
+    [format $format "" "" "" "" ns ns "ns ahead" "ns ahead" "ns" "RAM pins"]]
 foreach row $rows {
     lappend lines [format $format {*}$row]
 }
