@@ -61,7 +61,7 @@ def main():
         misses.append(f"unrouted nets: {', '.join(unrouted)}")
 
     # slack by scene
-    header = summary[0].split("\t")
+    header = summary[0].split("\t") if summary else []
     if header[:5] != ["scene", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns"]:
         print("check_route: summary.tsv has an unknown header")
         return 1
