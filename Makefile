@@ -145,6 +145,7 @@ $(HANDOFF_DIR)/views.sha: $(HANDOFF_DIR)/inputs.sha
 
 # own checks, gate-level benches and Murphi models
 include scripts/checks.mk
+include tests/cases/cases.mk
 include tests/gate/gate.mk
 include model/model.mk
 
@@ -155,14 +156,17 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
 
-.PHONY: all ci ci-model ci-bench ci-flow ci-early ci-equiv signoff
+.PHONY: all ci ci-model ci-cases ci-bench ci-flow ci-early ci-equiv signoff
 all: handoff
 
-ci: ci-model ci-bench ci-flow ci-early ci-equiv
+ci: ci-model ci-cases ci-bench ci-flow ci-early ci-equiv
 	@echo "ci: every step passed"
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# the own checks on their small bad and good cases
+ci-cases: check-cases-scripts
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci

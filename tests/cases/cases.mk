@@ -1,0 +1,58 @@
+BUILD_DIR ?= build
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+RAM_MASTERS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+CASES_DIR := tests/cases
+CASES_OUT = $(BUILD_DIR)/cases
+CASES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RAM_MASTERS="$(RAM_MASTERS)" PDK_ROOT=$(PDK_ROOT)
+CASES_FAIL := hold_over scan_unbalanced scan_lockup topmetal2_over route_miss
+CASES_PASS := scan_pass topmetal2_pass route_listed
+CASES := $(CASES_FAIL) $(CASES_PASS)
+.PHONY: check-cases-scripts $(addprefix case-,$(CASES))
+
+check-cases-scripts: $(addprefix case-,$(CASES))
+	@echo "check-cases-scripts: $(words $(CASES_FAIL)) cases failed and $(words $(CASES_PASS)) passed, as expected"
+
+# generated inputs
+$(CASES_OUT)/scan_%.def: $(CASES_DIR)/gen_scan.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $* $@
+
+$(CASES_OUT)/topmetal2_%.gds: $(CASES_DIR)/gen_topmetal2.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $* $@
+
+# command of each case
+case-hold_over: CASE_RUN = $(PYTHON) scripts/check_hold.py $(CASES_DIR)/hold_over/tabouret_bcr.def
+case-scan_pass case-scan_unbalanced case-scan_lockup: case-scan_%: $(CASES_OUT)/scan_%.def
+case-scan_pass case-scan_unbalanced case-scan_lockup: CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/$*.def
+case-topmetal2_over case-topmetal2_pass: case-topmetal2_%: $(CASES_OUT)/topmetal2_%.gds
+case-topmetal2_over case-topmetal2_pass: CASE_RUN = $(PYTHON) scripts/check_topmetal2.py $(CASES_OUT)/$*.gds \
+    --top tabouret_bcr --allow-shapes
+case-route_miss case-route_listed: CASE_RUN = $(PYTHON) scripts/check_route.py $(CASES_DIR)/route_miss \
+    --pending $(CASES_DIR)/$*.pending
+
+$(addprefix case-,$(CASES_FAIL)): CASE_STATUS = 1
+$(addprefix case-,$(CASES_PASS)): CASE_STATUS = 0
+
+# A case holds when the script exits with CASE_STATUS, prints every line of the case's .expect file, and prints no
+# verdict line (FAIL or check_<name>:) that the file lacks. A script that crashes also exits with 1, so a traceback
+# fails the case whatever the exit code.
+$(addprefix case-,$(CASES)): case-%: $(CASES_DIR)/%.expect
+	@mkdir -p $(CASES_OUT)
+	@log=$(CASES_OUT)/$*.log; status=0; \
+	$(CASES_ENV) $(CASE_RUN) > $$log 2>&1 || status=$$?; \
+	reason=""; \
+	if grep -q '^Traceback' $$log; then reason="crashed"; \
+	elif [ $$status -ne $(CASE_STATUS) ]; then reason="exited with $$status where $(CASE_STATUS) is expected"; \
+	elif grep -vxF -f $$log $< > $$log.missing; then reason="lacks the lines: $$(cat $$log.missing)"; \
+	elif grep -E '^(FAIL |check_[a-z0-9]+: )' $$log | grep -vxF -f $< > $$log.extra; then \
+	    reason="has unexpected lines: $$(cat $$log.extra)"; fi; \
+	rm -f $$log.missing $$log.extra; \
+	if [ -n "$$reason" ]; then \
+	    echo "case $*: $(CASE_RUN)"; sed 's/^/    /' $$log; echo "case $*: FAILED, the run $$reason"; exit 1; fi; \
+	verdict=$$(grep -m 1 -E '^(FAIL |check_[a-z0-9]+: )' $$log); \
+	echo "case $*: $(if $(filter 1,$(CASE_STATUS)),fails,passes) as expected$${verdict:+ ($$verdict)}"
