@@ -9,7 +9,7 @@ CHECK_MODES := func shift capture bist
 CHECK_OPENROAD = $(OPENROAD) -threads 1 -no_splash -exit
 export PDK_ROOT
 
-CHECKS := check-clocks check-hold check-scan check-floorplan check-density check-power check-topmetal2
+CHECKS := check-clocks check-scan-enable check-hold check-scan check-floorplan check-density check-power check-topmetal2
 .PHONY: checks $(CHECKS) $(addprefix check-clocks-,$(CHECK_MODES))
 
 # all checks, each to its end
@@ -33,6 +33,14 @@ $(addprefix check-clocks-,$(CHECK_MODES)): check-clocks-%: $(CHECKS_DIR)/$(TOP).
 	LAYOUT_DEF=$(CHECK_DEF) VIEWS_DIR=$(CHECKS_DIR) CLOCK_MODE=$* CLOCK_TABLE=$(CHECKS_DIR)/clocks.$*.txt \
 	    $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks.$*.log 2>&1 \
 	    || (grep -v '^\[INFO' $(CHECKS_DIR)/clocks.$*.log | tail -n 30; false)
+
+# scan enable from the port to every load, each corner
+check-scan-enable: $(CHECKS_DIR)/$(TOP).spef
+	@rm -f $(CHECKS_DIR)/scan_enable.txt
+	LAYOUT_DEF=$(CHECK_DEF) VIEWS_DIR=$(CHECKS_DIR) SCAN_ENABLE_TABLE=$(CHECKS_DIR)/scan_enable.txt \
+	    $(CHECK_OPENROAD) scripts/check_scan_enable.tcl > $(CHECKS_DIR)/scan_enable.log 2>&1 \
+	    || (grep -v '^\[INFO' $(CHECKS_DIR)/scan_enable.log | tail -n 30; false)
+	@cat $(CHECKS_DIR)/scan_enable.txt
 
 check-hold:
 	$(PYTHON) scripts/check_hold.py $(CHECK_DEF)
