@@ -6,7 +6,7 @@ module gate_tb;
   localparam real CORE_PERIOD = 7.692;
   localparam real FABRIC_PERIOD = 20.0;
   localparam real TAP_PERIOD = 50.0;
-  localparam real SHIFT_PERIOD = 50.0;
+  localparam real SHIFT_PERIOD = 40.0;
   localparam int CHAINS = 16;
   localparam int RAMS = 18;
   localparam int PATTERN_BITS = 256;
@@ -107,6 +107,12 @@ module gate_tb;
   longint core_cycles = 0;
 
   always @(posedge clk_core) core_cycles <= core_cycles + 1;
+
+  longint tap_edges = 0;
+  longint fabric_edges = 0;
+
+  always @(tck) tap_edges++;
+  always @(hclk) fabric_edges++;
 
   string test;
   int errors = 0;
@@ -431,6 +437,7 @@ module gate_tb;
     logic [CHAINS-1:0] seen [$];
     string failed;
     bit [3:0] captured;
+    longint stopped_edges;
 
     if (!$value$plusargs("scan_table=%s", table_file)) begin
       fail("no +scan_table given");
@@ -467,22 +474,25 @@ module gate_tb;
     foreach (lengths[chain]) longest = lengths[chain] > longest ? lengths[chain] : longest;
     cycles = longest + PATTERN_BITS;
 
-    // scan entry: SCAN_MODE, then the TAP waits in Run-Test/Idle
+    // hclk and clk_core stop low before SCAN_MODE is loaded, because test_mode switches the fabric clock between them
     reset_all();
     tap_trst();
     tap_idle();
+    @(negedge hclk);
+    fabric_running = 1'b0;
+    @(negedge clk_core);
+    core_running = 1'b0;
     ir_scan(IR_SCAN_MODE, captured);
     if (captured !== IR_CAPTURE) fail($sformatf("Capture-IR gave %b", captured));
 
-    // every clock stops low, and tck then shifts with clk_core because a chain passes through the tck synchronizer
-    @(negedge hclk);
-    fabric_running = 1'b0;
+    // tck stops low in Run-Test/Idle for the whole shift, and scan_en changes only with every clock stopped and a
+    // tester period before the next edge, because its tree is not timed in any mode
     @(negedge tck);
     tap_running = 1'b0;
-    @(negedge clk_core);
-    core_running = 1'b0;
+    #SHIFT_PERIOD;
     scan_en = 1'b1;
     #SHIFT_PERIOD;
+    stopped_edges = tap_edges + fabric_edges;
 
     rng_seed(1);
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -493,12 +503,16 @@ module gate_tb;
       #(SHIFT_PERIOD / 2.0);
       seen.push_back(scan_out);
       clk_core = 1'b1;
-      tck = 1'b1;
       #(SHIFT_PERIOD / 2.0);
       clk_core = 1'b0;
-      tck = 1'b0;
     end
+    #SHIFT_PERIOD;
     scan_en = 1'b0;
+    if (tap_edges + fabric_edges != stopped_edges || tck !== 1'b0 || hclk !== 1'b0) begin
+      fail("tck or hclk moved during the shift");
+    end else begin
+      $display("gate %s: %0d shift cycles at %0.1f ns with tck and hclk held low", test, cycles, SHIFT_PERIOD);
+    end
 
     // bit k comes out just ahead of edge k + length
     failed = "";
