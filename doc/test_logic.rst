@@ -7,8 +7,9 @@ sequencer for each RAM depth, and a BIST collar (``bcr_bist_collar``) inside
 every RAM wrapper. The TAP runs on ``tck`` and everything else on
 ``clk_core``. The BIST start level crosses into the core domain through a
 two-flop synchronizer (``bcr_sync``), and done crosses back into ``tck`` the
-same way, through a synchronizer inside the TAP controller. The fail flags are not synchronized. They are stable while done is
-high, and the TAP captures them only then.
+same way, through a synchronizer inside the TAP controller. The fail flags
+are not synchronized. They are stable while done is high, and the TAP
+captures them only then.
 
 TAP controller
 --------------
@@ -66,9 +67,10 @@ first.
 ``test_mode`` is high while SCAN_MODE is the current instruction. It comes
 from a flop in the TAP, so it does not glitch when the instruction changes.
 It selects the test clock at the clock muxes and bypasses the reset
-synchronizers. The TAP flops, the done synchronizer among them, are the only
-flops outside the scan chains, which keeps ``test_mode`` steady while the
-chains shift and lets every chain shift on ``clk_core`` alone.
+synchronizers. The 49 flops of the TAP controller, the two of the done
+synchronizer among them, are plain flops on ``tck`` and the only flops
+outside the scan chains. This keeps ``test_mode`` steady while the chains
+shift, and every chain shifts on ``clk_core`` alone with ``tck`` stopped.
 
 ``tdo`` is launched by a flop on the falling edge of ``tck``. It is a plain
 output with no tri-state control, and it is driven low outside Shift-IR and
@@ -85,6 +87,352 @@ Shift-DR.
      - ``fail[17:0]``, one bit a RAM, 1 for a failing RAM
    * - all
      - 0 while done is low
+
+Scan chains
+-----------
+
+Every flop outside the TAP controller is a scan flop (sg13g2_sdfrbpq) on one
+of 16 chains, 33,949 flops in all. The chains are stitched after placement,
+so their order and lengths are those of the routed layout. The scan
+definition (DEF ``SCANCHAINS``) is generated from the routed layout by the
+flow's scan definition script (``make scan-def``), and the copy committed
+beside this document is its output for the current layout. The table below
+is taken from it.
+
+Every chain shifts on ``clk_core``, the fabric registers through the fabric
+clock mux while SCAN_MODE is held. A lockup latch (sg13g2_dllrq_1) is
+inserted wherever a chain passes between the core and the fabric domain.
+The latches add no bit, so a chain is exactly as long as its flop count.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Edge
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - north
+     - 2,122
+     - none
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - north
+     - 2,122
+     - none
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - north
+     - 2,122
+     - ``scan_lockup_0``, ``scan_lockup_1``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - north
+     - 2,121
+     - none
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - north
+     - 2,122
+     - none
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - north
+     - 2,122
+     - none
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - north
+     - 2,122
+     - none
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - north
+     - 2,121
+     - none
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - south
+     - 2,122
+     - none
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - south
+     - 2,122
+     - none
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - south
+     - 2,122
+     - none
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - south
+     - 2,122
+     - none
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - south
+     - 2,122
+     - none
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - south
+     - 2,122
+     - ``scan_lockup_2``, ``scan_lockup_3``
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - south
+     - 2,122
+     - ``scan_lockup_4``, ``scan_lockup_5``
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - south
+     - 2,121
+     - none
+
+Each latch pair takes its chain into the fabric domain and back out of it.
+
+Scan test
+---------
+
+A scan test has three parts. The TAP loads SCAN_MODE and is left in
+Run-Test/Idle, the tester then alternates shift and capture on ``clk_core``
+at 25 MHz, and at the end the TAP leaves SCAN_MODE and the block is reset.
+Capture is timed at the tester period only (Physical design, Clocking), so
+the patterns are stuck-at patterns with one capture pulse. The RAMs are not
+on the chains, and their read data is unknown to a pattern.
+
+Entering SCAN_MODE
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` switches the fabric clock mux between ``hclk`` and
+``clk_core``. Both clocks must therefore be stopped low before the IR scan
+and stay low until the TAP is back in Run-Test/Idle, so that no short pulse
+reaches the fabric registers. ``trst_n``, ``rst_core_n`` and ``hresetn`` are
+high, and ``scan_en`` is low.
+
+The sequence below starts in Test-Logic-Reset, which ``trst_n`` low for at
+least 100 ns or five ``tck`` edges with ``tms`` high will reach. ``tms`` and
+``tdi`` are applied on the falling edge of ``tck`` and sampled on the rising
+edge. ``tdi`` carries the SCAN_MODE code ``0010`` least significant bit
+first.
+
+.. list-table:: SCAN_MODE entry from Test-Logic-Reset
+   :header-rows: 1
+
+   * - ``tck`` rising edge
+     - ``tms``
+     - ``tdi``
+     - State after the edge
+   * - 1
+     - 0
+     - 0
+     - Run-Test/Idle
+   * - 2
+     - 1
+     - 0
+     - Select-DR-Scan
+   * - 3
+     - 1
+     - 0
+     - Select-IR-Scan
+   * - 4
+     - 0
+     - 0
+     - Capture-IR
+   * - 5
+     - 0
+     - 0
+     - Shift-IR
+   * - 6
+     - 0
+     - 0
+     - Shift-IR, bit 0 in
+   * - 7
+     - 0
+     - 1
+     - Shift-IR, bit 1 in
+   * - 8
+     - 0
+     - 0
+     - Shift-IR, bit 2 in
+   * - 9
+     - 1
+     - 0
+     - Exit1-IR, bit 3 in
+   * - 10
+     - 1
+     - 0
+     - Update-IR
+   * - 11
+     - 0
+     - 0
+     - Run-Test/Idle
+
+``tdo`` shows the captured ``0101`` as 1, 0, 1, 0 after the falling edges
+that follow edges 5 to 8. SCAN_MODE becomes the instruction, and
+``test_mode`` rises, on the falling edge of ``tck`` after edge 10. From edge
+11 on, the TAP must stay in Run-Test/Idle with ``trst_n`` high for the whole
+test, and ``tck`` is stopped low with ``tms`` low. A low ``trst_n``, five
+``tck`` edges with ``tms`` high or any new instruction ends SCAN_MODE.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+The tester changes ``scan_en`` only while ``clk_core`` and every other clock
+are stopped low, and leaves at least one tester period (40 ns) between a
+change of ``scan_en`` and the next clock edge. ``scan_en`` is held constant
+by case analysis in every timing mode (1 in ``shift``, 0 in the others), so
+its tree to the scan enable pins of the flops and the test enables of the
+clock gates is not timed by the mode constraints. The stuck-at procedure
+therefore gives it a settling window without clock edges, and a check of its
+own (``make check-scan-enable``) measures the tree's longest delay against
+half that window (20 ns) and its worst slew against the Liberty limit of
+each pin.
+
+On the route-13 layout the check (run on 2026-12-25) found 6,905 buffers and
+inverters in the tree and 34,289 loads: the SCE pins of 33,949 scan flops
+and of 340 clock gates.
+
+.. list-table:: Scan enable tree
+   :header-rows: 1
+
+   * - Corner
+     - Longest delay (ns)
+     - Worst slew (ns)
+   * - slow
+     - 10.919
+     - 1.741
+   * - typical
+     - 7.568
+     - 1.663
+   * - fast
+     - 5.538
+     - 1.613
+   * - limit
+     - 20
+     - 2.507 at the worst pin
+
+.. list-table:: Clocks, resets and scan enable in each phase
+   :header-rows: 1
+
+   * - Phase
+     - ``clk_core``
+     - ``hclk``
+     - ``tck``
+     - ``rst_core_n``
+     - ``hresetn``
+     - ``trst_n``
+     - ``scan_en``
+   * - SCAN_MODE entry
+     - low
+     - low
+     - 20 MHz, as above
+     - high
+     - high
+     - high
+     - low
+   * - ``scan_en`` change
+     - stopped low, 40 ns or more to the next edge
+     - low
+     - low
+     - high
+     - high
+     - high
+     - changes
+   * - shift
+     - 25 MHz, one pulse a bit
+     - low
+     - low
+     - high
+     - high
+     - high
+     - high
+   * - capture
+     - one pulse
+     - low
+     - low
+     - high
+     - high
+     - high
+     - low
+   * - SCAN_MODE exit
+     - low
+     - low
+     - 20 MHz
+     - high
+     - high
+     - high, or a low pulse
+     - low
+
+In SCAN_MODE the reset synchronizers are bypassed, so ``rst_core_n`` and
+``hresetn`` reach the asynchronous clears of their domains directly. They
+are held high in shift, and a capture with one of them low clears its
+domain.
+
+A shift cycle takes 40 ns, with ``clk_core`` rising at 0 ns and falling at
+20 ns. The port budgets give the tester a quarter of the period at each scan
+port, 10 ns, counted from the mean clock arrival at the registers (Physical
+design, Port budgets). That arrival follows the ``clk_core`` pin by 1.21 to
+2.58 ns over the corners (Integration notes, Clock insertion), which sets
+the windows below. A chain of 2,122 flops loads in 2,122 cycles (84.9 us),
+and each load unloads the previous pattern's capture.
+
+.. list-table:: Tester timing in a shift cycle
+   :header-rows: 1
+
+   * - Event
+     - Time after the ``clk_core`` rising edge at the pin (ns)
+   * - ``scan_in`` changes
+     - 3 to 10
+   * - ``clk_core`` falls
+     - 20
+   * - ``scan_out`` is strobed
+     - 33 to 40
+   * - next rising edge
+     - 40
+
+For capture the tester stops ``clk_core`` low after the last shift edge,
+lowers ``scan_en`` and waits 40 ns. It applies the functional inputs,
+strobes the outputs and gives one ``clk_core`` pulse. It then stops the
+clock again, raises ``scan_en`` and waits 40 ns before the first shift edge
+of the next pattern.
+
+Leaving SCAN_MODE
+~~~~~~~~~~~~~~~~~
+
+With ``clk_core`` and ``hclk`` stopped low and ``scan_en`` low, the TAP
+leaves SCAN_MODE in one of two ways. An IR scan of BYPASS ends it on the
+falling edge of ``tck`` in Update-IR and leaves the TAP in Run-Test/Idle.
+The IR scan is the entry sequence from edge 2 on, with ``tdi`` 1 on edges 6
+to 9 for the code ``1111``. A low ``trst_n`` for at least 100 ns ends it at
+once and leaves the TAP in Test-Logic-Reset with IDCODE. The clocks may
+start again once ``test_mode`` is low.
+
+The registers then hold the last pattern, and the reset synchronizers hold
+whatever was shifted into them. ``rst_core_n`` and ``hresetn`` must both be
+applied for at least 200 ns with ``clk_core`` and ``hclk`` running before
+the block is used (Interface, Resets).
 
 BIST sequence
 -------------
@@ -183,27 +531,169 @@ sequencers stop at the edge that samples the low level. ``bist_en_t`` and
 ``bist_en_r`` fall one cycle later and ``hold`` falls four cycles after that
 edge. ``done`` stays low, and the fail flags are not valid.
 
+Running the self-test
+---------------------
+
+The self-test runs at speed, with ``clk_core`` at 130 MHz, ``rst_core_n``
+and ``trst_n`` high and the TAP out of SCAN_MODE. ``hclk`` may run. The
+TAP sequences below start in Run-Test/Idle and end there, with ``tms`` and
+``tdi`` applied on the falling edge of ``tck``.
+
+.. list-table:: Self-test through the TAP
+   :header-rows: 1
+
+   * - Step
+     - TAP sequence
+     - Result
+   * - 1
+     - IR scan of BIST_CTRL (``0011``, ``tdi`` 1, 1, 0, 0)
+     - BIST_CTRL is the instruction
+   * - 2
+     - DR scan of 1 bit with ``tdi`` 1
+     - the start bit is set on the falling edge in Update-DR, and the run
+       starts
+   * - 3
+     - wait in Run-Test/Idle
+     - ``done`` rises 5,130 core cycles after the start bit is set
+   * - 4
+     - IR scan of BIST_STATUS (``0100``, ``tdi`` 0, 0, 1, 0), then a DR scan
+       of 19 bits
+     - ``tdo`` gives ``done`` first, then ``fail[0]`` to ``fail[17]``
+   * - 5
+     - DR scans of BIST_STATUS until ``done`` reads 1
+     - the fail flags are valid with ``done``
+   * - 6
+     - IR scan of BIST_CTRL, then a DR scan of 1 bit with ``tdi`` 0
+     - the controller returns to idle and ``done`` falls
+
+An IR scan is edges 2 to 11 of the SCAN_MODE entry sequence with the code
+in place of ``0010``. A DR scan of n bits takes ``tms`` 1, 0, 0
+(Select-DR-Scan, Capture-DR, Shift-DR), then n edges in Shift-DR with
+``tms`` 1 on the last, and ``tms`` 1, 0 (Update-DR, Run-Test/Idle).
+
+The start bit reaches the controller through two synchronizer flops, and
+``hold`` rises on the third core edge after the start bit is set. ``done``
+rises 5,127 core edges later, at the end of the record group's march
+(BIST sequence), so the run takes 5,130 core cycles from the start bit to
+``done``, 39.46 us at 130 MHz. ``done`` then crosses into ``tck`` through
+two more flops, and BIST_STATUS shows it from the first Capture-DR after
+the second rising ``tck`` edge that follows. At 20 MHz a wait of 792 ``tck``
+cycles in Run-Test/Idle after step 2 is therefore enough for one read in
+step 4. The gate-level testbench sees ``done`` within 5,127 to 5,527 core
+cycles of the start.
+
+BIST_STATUS reads all 0 while ``done`` is low, so the fail flags must be
+read before step 6. They keep their values until the next run clears them.
+Clearing the start bit during a run, by BIST_CTRL or a TAP reset, aborts it,
+and ``done`` then stays low. While a run is under way the lanes are held and
+their outputs are low (Interface, Self-test).
+
 Fail flags
 ----------
+
+Every RAM has its own fail flag. A read that returns a word other than the
+one the march expects sets it, and it stays set for the rest of the run. A 1
+therefore marks a failing RAM. The table gives the RAM instance behind each
+flag.
 
 .. list-table:: Fail flags
    :header-rows: 1
 
    * - ``fail`` bit
      - BIST_STATUS bit
-     - RAM
-   * - 3L
-     - 3L + 1
-     - lane L outstanding table, address (L = 0 to 3)
-   * - 3L + 1
-     - 3L + 2
-     - lane L outstanding table, attributes
-   * - 3L + 2
-     - 3L + 3
-     - lane L outstanding table, start time
-   * - 12 + B
-     - 13 + B
-     - record buffer RAM B, entry bits 32B + 31 to 32B (B = 0 to 5)
+     - RAM instance
+     - Type
+     - Contents
+   * - 0
+     - 1
+     - ``u_lane0.u_table.u_table_addr.u_ram``
+     - 256x32
+     - lane 0 outstanding table, address
+   * - 1
+     - 2
+     - ``u_lane0.u_table.u_table_attr.u_ram``
+     - 256x32
+     - lane 0 outstanding table, attributes
+   * - 2
+     - 3
+     - ``u_lane0.u_table.u_table_time.u_ram``
+     - 256x32
+     - lane 0 outstanding table, start time
+   * - 3
+     - 4
+     - ``u_lane1.u_table.u_table_addr.u_ram``
+     - 256x32
+     - lane 1 outstanding table, address
+   * - 4
+     - 5
+     - ``u_lane1.u_table.u_table_attr.u_ram``
+     - 256x32
+     - lane 1 outstanding table, attributes
+   * - 5
+     - 6
+     - ``u_lane1.u_table.u_table_time.u_ram``
+     - 256x32
+     - lane 1 outstanding table, start time
+   * - 6
+     - 7
+     - ``u_lane2.u_table.u_table_addr.u_ram``
+     - 256x32
+     - lane 2 outstanding table, address
+   * - 7
+     - 8
+     - ``u_lane2.u_table.u_table_attr.u_ram``
+     - 256x32
+     - lane 2 outstanding table, attributes
+   * - 8
+     - 9
+     - ``u_lane2.u_table.u_table_time.u_ram``
+     - 256x32
+     - lane 2 outstanding table, start time
+   * - 9
+     - 10
+     - ``u_lane3.u_table.u_table_addr.u_ram``
+     - 256x32
+     - lane 3 outstanding table, address
+   * - 10
+     - 11
+     - ``u_lane3.u_table.u_table_attr.u_ram``
+     - 256x32
+     - lane 3 outstanding table, attributes
+   * - 11
+     - 12
+     - ``u_lane3.u_table.u_table_time.u_ram``
+     - 256x32
+     - lane 3 outstanding table, start time
+   * - 12
+     - 13
+     - ``u_record_buffer.u_slice0.u_ram``
+     - 512x32
+     - record buffer slice 0, entry bits 31 to 0
+   * - 13
+     - 14
+     - ``u_record_buffer.u_slice1.u_ram``
+     - 512x32
+     - record buffer slice 1, entry bits 63 to 32
+   * - 14
+     - 15
+     - ``u_record_buffer.u_slice2.u_ram``
+     - 512x32
+     - record buffer slice 2, entry bits 95 to 64
+   * - 15
+     - 16
+     - ``u_record_buffer.u_slice3.u_ram``
+     - 512x32
+     - record buffer slice 3, entry bits 127 to 96
+   * - 16
+     - 17
+     - ``u_record_buffer.u_slice4.u_ram``
+     - 512x32
+     - record buffer slice 4, entry bits 159 to 128
+   * - 17
+     - 18
+     - ``u_record_buffer.u_slice5.u_ram``
+     - 512x32
+     - record buffer slice 5, entry bits 191 to 160
 
 RAM wrappers
 ------------
