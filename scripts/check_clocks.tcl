@@ -261,6 +261,8 @@ foreach corner $corner_names {
     set advances [dict values $advances]
     set ram_times [dict values [dict filter $times script {pin time} {expr {[dict get $sinks $pin] eq "ram"}}]]
     set on_mean [lmap time $ram_times {expr {$mean - $time}}]
+    set ram_span [expr {[llength $ram_times] ? [list [format %.3f [tcl::mathfunc::min {*}$ram_times]] \
+        [format %.3f [tcl::mathfunc::max {*}$ram_times]]] : {- -}}]
 
     # slew at every pin of the tree against the SDC's limit for its clock
     set slew_text "no limit"
@@ -293,17 +295,19 @@ foreach corner $corner_names {
     }
 
     lappend rows [list $mode $corner [dict size $registers] [llength $ram_times] [format %.3f $last] \
-        [format %.3f $skew] \
+        [format %.3f $skew] [format %.3f $earliest] [format %.3f $mean] {*}$ram_span \
         [expr {[llength $advances] ? [format "%.3f to %.3f" [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]] : "-"}] \
         [expr {[llength $on_mean] ? [format "%.3f to %.3f" [tcl::mathfunc::min {*}$on_mean] [tcl::mathfunc::max {*}$on_mean]] : "-"}] \
         $slew_text $aim_text]
 }
 
 # table
-set format "%-8s %-8s %9s %8s %9s %8s %16s %16s %14s  %s"
+set format "%-8s %-8s %9s %8s %9s %8s %11s %9s %11s %9s %16s %16s %14s  %s"
 set lines [list "parasitics: $parasitics" \
-    [format $format mode corner registers "RAM pins" "insertion" skew "RAM on capture" "RAM on mean" "clock slew" "feed aim"] \
-    [format $format "" "" "" "" ns ns "ns ahead" "ns ahead" "ns" "RAM pins"]]
+    [format $format mode corner registers "RAM pins" "insertion" skew register register RAM RAM \
+        "RAM on capture" "RAM on mean" "clock slew" "feed aim"] \
+    [format $format "" "" "" "" ns ns "earliest ns" "mean ns" "earliest ns" "latest ns" \
+        "ns ahead" "ns ahead" "ns" "RAM pins"]]
 foreach row $rows {
     lappend lines [format $format {*}$row]
 }

@@ -14,6 +14,9 @@ MARGIN = 1.25
 DENSITY_SHARE_MAX = 0.7
 BIN = 20.0
 TOLERANCE = 0.002
+# x' = a x + b y and y' = c x + d y for each DEF orientation
+ORIENTATIONS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+                "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
 
 
 def fail(text):
@@ -174,8 +177,37 @@ def place(box, x, y, orient, size):
     fail(f"macro orientation {orient} is not handled")
 
 
+def supply_taps(text, units, uses, def_path):
+    """Ports of the supply nets' pins, each with its layer, box and origin in um."""
+    taps = defaultdict(list)
+    pins = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    for entry in (pins.group(1).split(";") if pins else []):
+        head = re.search(r"-\s+(\S+)\s+\+\s*NET\s+(\S+)", entry)
+        if not head or head.group(2) not in uses:
+            continue
+        chunks = re.split(r"\+\s*PORT\b", entry)
+        for port in chunks[1:] or chunks:
+            rects = re.findall(r"\+\s*LAYER\s+(\S+)[^(]*\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", port)
+            origin = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", port)
+            if not rects or not origin or origin.group(3) not in ORIENTATIONS or "POLYGON" in port:
+                fail(f"supply pin {head.group(1)} of {def_path} has a port that is not a placed rectangle")
+            x, y = (float(v) / units for v in origin.groups()[:2])
+            a, b, c, d = ORIENTATIONS[origin.group(3)]
+            for layer, *coords in rects:
+                x0, y0, x1, y1 = (float(v) / units for v in coords)
+                corners = [(a * px + b * py, c * px + d * py) for px, py in ((x0, y0), (x1, y1))]
+                box = (x + min(p[0] for p in corners), y + min(p[1] for p in corners),
+                       x + max(p[0] for p in corners), y + max(p[1] for p in corners))
+                taps[head.group(2)].append({"layer": layer, "box": box, "at": (x, y), "amps": 0.0, "segments": 0})
+    return taps
+
+
+def within(box, x, y):
+    return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
+
+
 def supply_shapes(def_path, layers, order, lef_vias, macros, cells):
-    """Wires, vias and macro pins of each supply net of a DEF, and the nets' uses."""
+    """Wires, vias, macro pins and taps of each supply net of a DEF, and the nets' uses."""
     text = read(def_path)
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     vias = dict(lef_vias)
@@ -246,7 +278,7 @@ def supply_shapes(def_path, layers, order, lef_vias, macros, cells):
             for use, layer, box in cells[master]["pins"]:
                 if use in by_use:
                     cell_pins[(by_use[use], layer)].add(place(box, x, y, match.group(5), cells[master]["size"]))
-    return wires, cuts, cell_pins, uses, vias
+    return wires, cuts, cell_pins, uses, vias, supply_taps(text, units, uses, def_path)
 
 
 def workload_power(path):
@@ -289,9 +321,12 @@ def main():
     macros = macro_supply_pins([f"{sram}/lef/{ram}.lef" for ram in os.environ.get("RAM_MASTERS", "").split()]
                                if sram else [])
     cells = macro_supply_pins([f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] if pdk else [])
-    wires, cuts, cell_pins, uses, vias = supply_shapes(args.def_file, layers, order, lef_vias, macros, cells)
+    wires, cuts, cell_pins, uses, vias, taps = supply_shapes(args.def_file, layers, order, lef_vias, macros, cells)
 
     failures = []
+    counted = set()
+    for net in sorted(set(taps) - {path.name[:-len(".current.csv")] for path in currents}):
+        failures.append(f"{ir_dir / f'{net}.current.csv'} is missing, so the current of the {net} taps is unknown")
     print(f"{'net':6} {'drop mV':>8} {'drop %':>7} {'scaled %':>9} {'limit %':>8}  worst segment of its DC limit, "
           f"at {MARGIN} x {ratio:.3f} of the sign-off current")
     for current_file in currents:
@@ -318,6 +353,10 @@ def main():
             failures.append(f"{net} drops {drop_pct * ratio:.2f}% at the heavier workload, at {worst_row['Instance']} "
                             f"({worst_row['X location']}, {worst_row['Y location']})")
 
+        if not taps[net]:
+            failures.append(f"{net} has no supply pin in {args.def_file}")
+        tap_layers = {tap["layer"] for tap in taps[net]}
+
         # current density of every wire segment and via
         through_via = defaultdict(float)
         via_spec = {}
@@ -333,6 +372,17 @@ def main():
                 xa, ya, xb, yb = float(row[1]), float(row[2]), float(row[4]), float(row[5])
                 amps = abs(float(row[6]))
                 segments += 1
+
+                # The report gives magnitudes only, so a tap's current is summed over the segments that cross
+                # the edge of its port.
+                if layer_a in tap_layers or layer_b in tap_layers:
+                    for tap in taps[net]:
+                        inside_a = layer_a == tap["layer"] and within(tap["box"], xa, ya)
+                        inside_b = layer_b == tap["layer"] and within(tap["box"], xb, yb)
+                        if inside_a != inside_b:
+                            tap["amps"] += amps
+                            tap["segments"] += 1
+
                 if layer_a != layer_b:
                     bottom = min((layer_a, layer_b), key=order.index)
                     found = [payload for x, y in ((xa, ya), (xb, yb), ((xa + xb) / 2, (ya + yb) / 2))
@@ -393,6 +443,7 @@ def main():
             if share > DENSITY_SHARE_MAX:
                 failures.append(f"{net} via {via[0]} at ({via[1]:g}, {via[2]:g}), {spec['cuts']} cuts, carries "
                                 f"{100 * share:.0f}% of its DC limit")
+        counted.add(net)
         if unmatched:
             row = unmatched[0]
             failures.append(f"{net}: {len(unmatched)} of {segments} segments lie on no wire or via of the layout, "
@@ -400,6 +451,22 @@ def main():
         print(f"{net:6} {1e3 * drop:8.2f} {drop_pct:7.3f} {drop_pct * ratio:9.3f} {DROP_PCT_MAX:8.1f}  "
               f"{100 * worst[0]:.0f}% ({worst[1]}); {segments - pin_segments} segments and vias judged, "
               f"{pin_segments} in cell pins")
+
+    # current of each supply tap
+    scale = MARGIN * ratio
+    print(f"{'net':6} {'x um':>10} {'y um':>10} {'mA':>8} {'scaled mA':>10}  current from each supply tap into the grid, "
+          f"at the sign-off current and at {MARGIN} x {ratio:.3f} of it")
+    for net in sorted(taps):
+        for tap in taps[net]:
+            x, y = tap["at"]
+            found = net in counted and tap["segments"]
+            if net in counted and not found:
+                failures.append(f"no segment of {net}.current.csv leaves the {net} tap at ({x:g}, {y:g})")
+            current = f"{1e3 * tap['amps']:8.3f} {1e3 * scale * tap['amps']:10.3f}" if found else f"{'-':>8} {'-':>10}"
+            print(f"{net:6} {x:10.3f} {y:10.3f} {current}")
+        total = sum(tap["amps"] for tap in taps[net])
+        current = f"{1e3 * total:8.2f} {1e3 * scale * total:10.2f}" if net in counted else f"{'-':>8} {'-':>10}"
+        print(f"{net:6} {'total':>10} {'':10} {current}")
 
     shown = failures[:20]
     for failure in shown:
