@@ -93,3 +93,41 @@ With less room in the lane thirds the match FIFO spreads further into the merge 
 The tree builder's repair of long clock nets reported that it changes nothing, since long clock wires are already buffered while the tree is built.
 Route-13 stays the layout and the density bar stays open: closing it needs the FIFO slots' flops kept together, or the slot subtrees built for the area they span, before the lane thirds can be guided.
 
+
+Lower target with the fanout trees (route-17)
+---------------------------------------------
+
+Route-10 had lowered the global target to 0.65 while the reset tree was still left to the placement repair, and the repair's long repeater chains then missed recovery.
+The reset and scan-enable trees have since been built by place before the repair (``flow/fanout_trees.tcl``), so route-17 took route-13's flow at commit 625c8b3 with the global target at 0.67 and no guide.
+
+Every region then met the bar at placement, the densest being lane 3 attributes at 0.688, and placement setup came out better than route-13's (-0.228 against -0.331 ns on ideal clocks).
+The routed layout met setup (+0.102 ns) and missed hold at fast by 17 ps on one scan path inside lane 0's match FIFO, from slot 14 to slot 12, whose capture flop came 0.27 ns after its launch flop.
+The ECO stage mended that path with 504 um2 of hold cells (+0.069 ns after it).
+The clock check, however, read a skew of 0.837 ns at slow, 0.670 ns at typical and 0.573 ns at fast, from ``u_lane2.u_time.s1_time[12]`` to ``u_lane0.u_fifo.g_slot[4].entry[176]``, and insertion rose to 2.808 ns.
+Hold cells took 1.78% of the cell area, against 1.40% in route-13.
+
+With the lower target the FIFO slots spread further.
+Each slot's 182 flops share one clock gate, and their span grew from about 1,400 x 680 um in route-13 to about 2,150 x 840 um in lane 0:
+
+.. code-block:: text
+
+   lane 0 slot spans at placement (um)
+   route-13   0:1400x699 1:1397x688 2:1393x658 3:1394x639 4:1384x680 ...
+   route-17   0:2140x847 1:2139x832 2:2149x832 3:2150x832 4:2168x839 ...
+
+The tree builder reported that ``clk_core`` reaches the clock gates 1.29 ns before its last register, and the slot subtrees below them came last.
+
+Gate copies (route-18)
+----------------------
+
+The tree builder can copy clock gates, so that each copy drives a compact part of a slot and the subtree is built for the area that the part spans.
+Route-18 took route-17's placement and asked the tree builder for copies of the integrated clock gates (the option is named in ``tools/README.rst``).
+The tree builder made no copy and reported none, and its tree, slack and area were exactly those of route-17, so the run was stopped after the tree.
+
+Result
+------
+
+Three approaches with different causes have now missed the bar without breaking another target: a lower global target (route-10, and route-17 with the fanout trees), density guides in the lane thirds (route-14 to route-16), and gate copies for the FIFO slots (route-18).
+Each layout that met the density bar missed the skew limit through the match FIFO's slot subtrees.
+Keeping each slot's 182 flops together was not tried: each of the FIFO's bit columns is written from one record bit and read through one 15-to-1 selector, so the placer puts the 15 slots of a bit side by side, and clustering by slot would stretch every one of those nets across the FIFO.
+Route-13 stays the layout, and its density of 0.716 in the lane 1 address third stands in ``signoff/pending`` under ``check-density``.

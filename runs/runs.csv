@@ -23,3 +23,5 @@ route-15,2026-12-24,after 2608c2c,detailed route,0.350,0,0.047,0,0,3286913,densi
 route-16,2026-12-24,after 2608c2c,detailed route,0.151,0,0.069,0,0,3316799,density guides 0.66 0.66 0.685; densest 0.695; 4 slew misses; skew 1.020 ns and insertion 3.027 ns; not kept
 signoff-5,2026-12-24,731313c,whole sign-off,,,,,,,route-13; stopped by the kernel for memory after 22 minutes with a placement run beside it; no verdict
 signoff-6,2026-12-25,731313c,whole sign-off,0.176,,0.025,0,0,3284873,route-13; SIGNOFF PASS; 29 checks pass
+route-17,2026-12-25,after 625c8b3,detailed route,0.102,0,-0.017,0,0,3333071,global placement density 0.67 with the fanout trees; densest 0.688 at placement; ECO mended hold to +0.069 ns; skew 0.837 ns and insertion 2.808 ns at slow; hold cells 1.78%; not kept
+route-18,2026-12-25,after 625c8b3,clock tree,0.145,0,0.031,,,3183133,route-17's placement with clock gate copies asked of the tree builder; no copy made; same tree as route-17; stopped
