@@ -125,23 +125,8 @@ picture: $(FINAL_DIR)/$(TOP).gds
 	LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def LAYOUT_IMAGE=doc/layout.png LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(FINAL_DIR)/picture.log 2>&1
 
-# hand-off views: LEF abstract, netlist, SDC by mode, and Liberty and SPEF by corner
-HANDOFF_CORNERS := slow fast typical
-
-$(HANDOFF_DIR)/inputs.sha: FORCE | $(FINAL_DIR)/$(TOP).gds
-	@$(STAMP) $@ $(FINAL_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/handoff.tcl scripts/spef_scale.py
-
-$(HANDOFF_DIR)/views.sha: $(HANDOFF_DIR)/inputs.sha
-	rm -rf $(HANDOFF_DIR)/constraints && mkdir -p $(HANDOFF_DIR)/constraints
-	for sdc in $(SDC_FILES); do sed -e '/set_driving_cell/d' $$sdc > $(HANDOFF_DIR)/constraints/$$(basename $$sdc); done
-	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(HANDOFF_DIR)/
-	for corner in views $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner PYTHON=$(PYTHON) $(PLACE_AND_ROUTE) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	        || { tail -n 30 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done
-	@$(STAMP) $@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
-	    $(foreach mode,func shift capture bist,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+# hand-off views and their checks
+include scripts/views.mk
 
 # own checks, gate-level benches and Murphi models
 include scripts/checks.mk
@@ -166,7 +151,7 @@ ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 # the own checks on their small bad and good cases
-ci-cases: check-cases-scripts
+ci-cases: check-cases-scripts check-cases-views
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
@@ -181,12 +166,13 @@ ci-early: place
 ci-equiv: route
 	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
 
-# The whole sign-off on a layout rebuilt from the checkout, then the project's own checks, the gate-level benches and
-# equivalence. Every step runs to its end. An own check whose target name stands as a key in signoff/pending is
+# The whole sign-off on a layout rebuilt from the checkout, then the project's own checks, the checks of the hand-off
+# views, the gate-level benches and equivalence. Every step runs to its end. An own check whose target name stands as a key in signoff/pending is
 # reported as open; any other miss fails the target, which names every step that failed.
 SIGNOFF_PENDING := signoff/pending
 SIGNOFF_STEPS = "sign-off|$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)" \
     $(foreach check,$(CHECKS),"$(check)|$(MAKE) $(check) CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir") \
+    "check-views|$(MAKE) check-views" \
     "gate|$(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v" \
     "equiv|$(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def"
 

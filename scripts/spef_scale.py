@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Write a SPEF file with every resistance and capacitance scaled by one factor.
+"""Write a SPEF file with every capacitance scaled by one factor.
 
 usage: spef_scale.py IN OUT FACTOR
 
-The kit gives one set of extraction rules. Its slow and fast interconnect corners are taken as those values scaled
-up and down, and this script writes each corner's file from the one extraction.
+The kit gives one set of extraction rules. Sign-off takes its slow and fast interconnect corners as those
+capacitances scaled up and down, with the resistances as extracted, and this script writes each corner's file in
+the same way from the one extraction.
 """
 import sys
 
@@ -24,13 +25,13 @@ def main(argv):
                     line = f"*D_NET {words[1]} {float(words[2]) * factor:.6g}\n"
                     nets += 1
                 section = keyword if keyword in ("*CAP", "*RES") else (None if keyword == "*END" else section)
-            elif section and len(words) in (3, 4):
+            elif section == "*CAP" and len(words) in (3, 4):
                 words[-1] = f"{float(words[-1]) * factor:.6g}"
                 line = " ".join(words) + "\n"
             out.write(line)
     if not nets:
         sys.exit(f"spef_scale: no nets in {source}")
-    print(f"spef_scale: {nets} nets scaled by {factor} into {target}")
+    print(f"spef_scale: capacitance of {nets} nets scaled by {factor} into {target}")
 
 
 if __name__ == "__main__":
