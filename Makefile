@@ -166,11 +166,13 @@ ci-early: place
 ci-equiv: route
 	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
 
-# The whole sign-off on a layout rebuilt from the checkout, then the project's own checks, the checks of the hand-off
-# views, the gate-level benches and equivalence. Every step runs to its end. An own check whose target name stands as a key in signoff/pending is
-# reported as open; any other miss fails the target, which names every step that failed.
+# The whole sign-off on a layout rebuilt from the checkout, then the project's own checks, the checks of the
+# hand-off views, the gate-level benches and equivalence. Every step runs to its end. An own check whose target name
+# stands as a key in signoff/pending is reported as open; any other miss fails the target, which names every step
+# that failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_PENDING := signoff/pending
-SIGNOFF_STEPS = "sign-off|$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)" \
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = "sign-off|$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
     $(foreach check,$(CHECKS),"$(check)|$(MAKE) $(check) CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir") \
     "check-views|$(MAKE) check-views" \
     "gate|$(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v" \
