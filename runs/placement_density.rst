@@ -124,10 +124,47 @@ The tree builder can copy clock gates, so that each copy drives a compact part o
 Route-18 took route-17's placement and asked the tree builder for copies of the integrated clock gates (the option is named in ``tools/README.rst``).
 The tree builder made no copy and reported none, and its tree, slack and area were exactly those of route-17, so the run was stopped after the tree.
 
+Gate copies by script (route-19 and route-20)
+---------------------------------------------
+
+Route-19 and route-20 made the copies themselves: before the tree, a script copied each clock gate whose registers spread over more than 400 um, split the registers by place in halves along the longer side until a group spanned at most 400 um or held fewer than 32, and gave each group its own copy of the gate with the same clock, enable and test enable, placed at the register nearest the group's centre.
+Both took route-17's placement (global target 0.67), so every region met the density bar, and the RAM clock feed aimed at 0.36 ns in place of 0.42, since the feed's spread after routing had reached 0.63 ns in a first try.
+The script was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gates copied
+     - Routed setup, hold (ns)
+     - Hold cells
+     - Skew at slow (ns)
+     - Earliest, mean, latest register (ns)
+     - Latest register
+   * - route-19
+     - 346 copies of the 60 FIFO slot gates (gates of 64 registers or more)
+     - +0.089, -0.070
+     - 1.05%
+     - 0.878
+     - 1.800, 1.930, 2.679
+     - ``u_lane1.u_predicates_address.g_pred[9].g_word[1]``
+   * - route-20
+     - 370 copies (gates of 32 registers or more)
+     - +0.045, +0.049
+     - 1.14%
+     - 0.799
+     - 1.840, 1.956, 2.639
+     - ``u_lane0.u_fifo.g_slot[8]``
+
+The copies brought the FIFO slots' registers earlier, by 0.4 ns on the mean against route-13, and the hold-cell share down to about 1.1%.
+They did not bring the spread in: in route-19 a predicate word whose registers lie on both sides of RAM row A came last, and in route-20, with that word's gate copied too, a FIFO slot came last again, 0.68 ns after the mean.
+Equivalence of route-19's first try with the RTL was proved with the copies in place.
+
 Result
 ------
 
-Three approaches with different causes have now missed the bar without breaking another target: a lower global target (route-10, and route-17 with the fanout trees), density guides in the lane thirds (route-14 to route-16), and gate copies for the FIFO slots (route-18).
-Each layout that met the density bar missed the skew limit through the match FIFO's slot subtrees.
+Three approaches with different causes have now missed the bar without breaking another target: a lower global target (route-10, and route-17 with the fanout trees), density guides in the lane thirds (route-14 to route-16), and subtrees built for the span of each FIFO slot by gate copies (route-18 to route-20).
+Each layout that met the density bar missed the skew limit by 0.2 to 0.4 ns, with a FIFO slot's or a far-spread predicate word's registers last.
 Keeping each slot's 182 flops together was not tried: each of the FIFO's bit columns is written from one record bit and read through one 15-to-1 selector, so the placer puts the 15 slots of a bit side by side, and clustering by slot would stretch every one of those nets across the FIFO.
 Route-13 stays the layout, and its density of 0.716 in the lane 1 address third stands in ``signoff/pending`` under ``check-density``.
+A next attempt would balance the routed tree itself, by delaying the early leaf nets after routing, rather than change the placement further.

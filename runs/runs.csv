@@ -25,3 +25,5 @@ signoff-5,2026-12-24,731313c,whole sign-off,,,,,,,route-13; stopped by the kerne
 signoff-6,2026-12-25,731313c,whole sign-off,0.176,,0.025,0,0,3284873,route-13; SIGNOFF PASS; 29 checks pass
 route-17,2026-12-25,after 625c8b3,detailed route,0.102,0,-0.017,0,0,3333071,global placement density 0.67 with the fanout trees; densest 0.688 at placement; ECO mended hold to +0.069 ns; skew 0.837 ns and insertion 2.808 ns at slow; hold cells 1.78%; not kept
 route-18,2026-12-25,after 625c8b3,clock tree,0.145,0,0.031,,,3183133,route-17's placement with clock gate copies asked of the tree builder; no copy made; same tree as route-17; stopped
+route-19,2026-12-25,after 4d74ff8,detailed route,0.089,0,-0.070,0,0,3336540,route-17's placement; 346 copies of the FIFO slot clock gates by script; RAM feed aim 0.36 ns; skew 0.878 ns at slow; hold cells 1.05%; not kept
+route-20,2026-12-25,after 4d74ff8,detailed route,0.045,0,0.049,0,0,3355627,as route-19 with gates of 32 registers or more copied (370 copies); skew 0.799 ns at slow; hold cells 1.14%; not kept
