@@ -156,7 +156,7 @@ The script was not kept.
      - 1.840, 1.956, 2.639
      - ``u_lane0.u_fifo.g_slot[8]``
 
-The copies brought the FIFO slots' registers earlier, by 0.4 ns on the mean against route-13, and the hold-cell share down to about 1.1%.
+The copies brought the registers earlier, by about 0.5 ns on the mean against route-13 (2.462 ns), and the hold-cell share down to about 1.1%.
 They did not bring the spread in: in route-19 a predicate word whose registers lie on both sides of RAM row A came last, and in route-20, with that word's gate copied too, a FIFO slot came last again, 0.68 ns after the mean.
 Equivalence of route-19's first try with the RTL was proved with the copies in place.
 
