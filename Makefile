@@ -131,6 +131,7 @@ include scripts/views.mk
 # own checks, gate-level benches and Murphi models
 include scripts/checks.mk
 include tests/cases/cases.mk
+include tests/cases/clocks.mk
 include tests/gate/gate.mk
 include model/model.mk
 
