@@ -118,7 +118,7 @@ R1, R9, R10 and R11 were run on the routed layout of route-13 (commit 731313c) a
      - Setup met at the slow corner with +0.176 ns worst slack, the RAM read paths included. The record RAM of slice 0 is fed only 0.06 ns ahead of its capture flops, where no early tree net lies within reach, and its read path still meets setup.
    * - R9
      - cell density by region at placement
-     - The start-time thirds are at 0.614 to 0.697, under the 70% bar. Three other thirds are over it, at 0.702 (lane 0 attributes), 0.716 (lane 1 address) and 0.711 (lane 3 attributes), and the miss is open. Density guides in the lane thirds (route-14 to route-16), a lower placement target with the fanout trees (route-17) and clock gate copies for the match FIFO slots (route-18 to route-20) each met the bar, and each missed the 0.6 ns skew limit by 0.2 to 0.4 ns through the FIFO's clock subtrees, so none was kept and the bar stands in the pending list.
+     - The start-time thirds are at 0.614 to 0.697, under the 70% bar. Three other thirds are over it, at 0.702 (lane 0 attributes), 0.716 (lane 1 address) and 0.711 (lane 3 attributes), and the miss is open. Density guides in the lane thirds (route-14 to route-16), a lower placement target with the fanout trees (route-17) and clock gate copies for the match FIFO slots (route-18 to route-20) each met the bar, and each missed the 0.6 ns skew limit, at 0.651 to 1.020 ns, through the FIFO's clock subtrees, so none was kept and the bar stands in the pending list.
    * - R10
      - clock script, every mode and corner, and hold cells
      - Skew over flops and latches is 0.271 ns at the slow corner in func and bist and 0.377 ns in shift and capture, and insertion is at most 2.740 ns. Hold cells take 1.40% of the cell area. The RAM clock pins are 0.058 to 0.530 ns ahead of their capture flops at the slow corner and 0.026 to 0.255 ns at the fast one, inside the bound of 0 to 0.6 ns in every mode and corner, and 60 of the 72 pins lie in the feed's aim of 0.3 to 0.5 ns at the slow corner (``make check-clocks`` on route-13, 2026-12-25). Under the first bound of 0.3 to 0.5 ns at every corner, 12 pins missed at the slow corner and all 72 at the fast one.

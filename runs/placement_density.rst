@@ -164,7 +164,7 @@ Result
 ------
 
 Three approaches with different causes have now missed the bar without breaking another target: a lower global target (route-10, and route-17 with the fanout trees), density guides in the lane thirds (route-14 to route-16), and subtrees built for the span of each FIFO slot by gate copies (route-18 to route-20).
-Each layout that met the density bar missed the skew limit by 0.2 to 0.4 ns, with a FIFO slot's or a far-spread predicate word's registers last.
+Each layout that met the density bar missed the skew limit, at 0.651 to 1.020 ns, with a FIFO slot's or a far-spread predicate word's registers last.
 Keeping each slot's 182 flops together was not tried: each of the FIFO's bit columns is written from one record bit and read through one 15-to-1 selector, so the placer puts the 15 slots of a bit side by side, and clustering by slot would stretch every one of those nets across the FIFO.
 Route-13 stays the layout, and its density of 0.716 in the lane 1 address third stands in ``signoff/pending`` under ``check-density``.
 A next attempt would balance the routed tree itself, by delaying the early leaf nets after routing, rather than change the placement further.
