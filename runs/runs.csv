@@ -27,3 +27,4 @@ route-17,2026-12-25,after 625c8b3,detailed route,0.102,0,-0.017,0,0,3333071,glob
 route-18,2026-12-25,after 625c8b3,clock tree,0.145,0,0.031,,,3183133,route-17's placement with clock gate copies asked of the tree builder; no copy made; same tree as route-17; stopped
 route-19,2026-12-25,after 4d74ff8,detailed route,0.089,0,-0.070,0,0,3336540,route-17's placement; 346 copies of the FIFO slot clock gates by script; RAM feed aim 0.36 ns; skew 0.878 ns at slow; hold cells 1.05%; not kept
 route-20,2026-12-25,after 4d74ff8,detailed route,0.045,0,0.049,0,0,3355627,as route-19 with gates of 32 registers or more copied (370 copies); skew 0.799 ns at slow; hold cells 1.14%; not kept
+signoff-7,2026-12-25,d4219c3,make signoff from a clean checkout,0.176,,0.025,0,0,3284873,route-13 rebuilt exactly; SIGNOFF PASS with 30 checks; every own check and view check passes but check-density (open); 96 minutes
