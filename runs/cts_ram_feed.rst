@@ -36,3 +36,6 @@ Feed points on the far side of a RAM row or pair are refused, since their wire h
 
 The figures are from the clock tree stage on estimated wires.
 At the fast corner the same structure gives 0.08 to 0.25 ns, since every delay of the tree shrinks by about half.
+
+The physical design has since restated the bound as what the timing needs: each RAM clock pin no later than the mean of its read capture flops and at most 0.6 ns before it, at every corner and mode, with the feed aiming at 0.3 to 0.5 ns at the slow corner.
+On route-13's extracted layout the clock check reads 0.058 to 0.530 ns at slow and 0.026 to 0.255 ns at fast, and passes in every mode (signoff-7).
