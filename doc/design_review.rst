@@ -125,3 +125,55 @@ R1, R9, R10 and R11 were run on the routed layout of route-13 (commit 731313c) a
    * - R11
      - sign-off grid, drc and ir, and the current density script
      - Grid, drc and ir pass, with a static drop of 0.52%. The busiest supply segment carries 51% of its DC limit at 1.25 times the sign-off current, under the 70% bar.
+
+Trigger-only bit of release 1.1
+-------------------------------
+
+The trigger-only bit of release 1.1 (``PRED_CTRL`` bit 1, ID version 0x02) was reviewed as its RTL patch against the 1.0 RTL and the interface, by working cases through the lane pipeline cycle by cycle and by running the bench on the patched RTL.
+The patch loads the bit with the enable at one edge, reads both at L5 and gates only the match FIFO push and ``MATCHES``, so the flags, ``HITS``, watermarks, credit rule and trigger latency are those of 1.0, and the twelve 1.0 runs pass on it with the version changed.
+The rows below are the cases that need a change or a test of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Predicate 0 of lane 0 is trigger-only and matches every cycle record at full rate (a polling loop). Under a rule that a predicate is disabled before its trigger-only bit is rewritten, software writes ``PRED_CTRL`` 0 and then 3, and the predicate is off for the length of one access, 6 to 9 ``hclk`` cycles or about 16 to 23 core cycles. In a bench run on the patched RTL, 23 cycle records lost their flag and their ``HITS`` count at each such rewrite, and none was lost when 3 was written over 1.
+     - medium
+     - Interface, Predicate updates: the trigger-only bit of an enabled predicate is changed by one ``PRED_CTRL`` write that keeps bit 0 set, and every cycle record sees the old pair of bits or the new pair. Disabling first stays the rule for values and masks. The specification's rule that configuration changes only while the lane is disabled should name ``LANE_CFG`` alone. No RTL change, because the patch loads both bits at one edge.
+     - ``test=trigger_rewrite``
+   * - E2
+     - If the trigger-only bit took effect one stage after the enable (a copy registered once more, or the bit applied at the L6 FIFO write), a write of ``PRED_CTRL`` from 0 to 3 in mid-traffic lets one record see the new enable with the old trigger-only bit. It is stored with a match field of 0x001, which holds only the trigger-only predicate. A rewrite run that judges records by the end of the AHB write takes this for a late switch.
+     - medium
+     - None in the patch, which reads both bits at L5, so the record transferred at edge t is compared with the bits held after edge t+5. The rewrite run must require every record near the write, stored or not, to agree in storage and match field with the old pair or the new pair, and the records to switch once. A run that takes each record's bits at its L5 cycle failed the registered-copy variant at its first rewrite.
+     - ``test=trigger_rewrite``
+   * - E3
+     - The bench compares ``PRED_CTRL`` on bit 0 alone and ``test=ahb`` writes it only as 0, so the patch with the 1.0 read line, which always reads bit 1 as 0, passes ``test=ahb``, ``test=resets`` and ``test=bist`` and the trigger-only run as well. The read-back after ``hresetn`` and after a self-test then does not see the bit either.
+     - low
+     - None in the patch, whose read data is right. The bench compares ``PRED_CTRL`` bits 1:0, and ``test=ahb`` writes random trigger-only bits with the enable at 0 and reads them back.
+     - ``test=ahb``, ``test=resets``, ``test=bist``
+   * - E4
+     - The 1.0 interface defines only bit 0 of ``PRED_CTRL`` and says nothing of writes to its other bits. Software written for 1.0 that enables a predicate with a write of 0xFFFF_FFFF gets a trigger-only predicate in 1.1, and ``PRED_CTRL`` reads 3. Its matches raise flags, but no record is stored and ``MATCHES`` stays 0, against the rule that 1.1 behaves as 1.0 while every trigger-only bit is 0.
+     - low
+     - Interface: bits that a register does not define read as 0 and must be written as 0, and the trigger-only text notes that software for version 0x01 writes ``PRED_CTRL`` bit 1 as 0. No RTL change, since the bit must be writable.
+     - ``test=ahb``
+   * - E5
+     - A trigger-only predicate on a polling loop counts ``HITS`` on every cycle for as long as the loop runs, where 1.0 held matches to one in three cycles over the long run. ``HITS`` steps its high half from a carry decided one count ahead, and no 1.0 run carries a counter past 0xFFFF on consecutive counts (``test=wrap`` steps ``HITS`` on every other cycle record and pauses the other counters at 0xFFFF).
+     - low
+     - None. The counter is right by reading, and a bench run on the patched RTL with a trigger-only match on every cycle record gave ``HITS`` and ``CYCLES`` of 66,048 on each lane, with every record accepted.
+     - ``test=trigger_only``, its full-rate part run past 65,536 matches of one predicate
+   * - E6
+     - The planned runs set trigger-only bits for the resets but not for a self-test, which holds the lanes in synchronous clear and clears the lane enables (S5). A design that also dropped the bits, or their use, would leave a polling predicate storing every match once the lanes are enabled again, three times the drain rate, so the match FIFO fills and ``tr_ready`` falls. Such a variant passed the trigger-only run and failed a self-test run with the bits set at its first record.
+     - medium
+     - None in the patch, where the bits sit beside the enables in the lane registers, which the self-test hold does not clear, and the interface keeps the configuration through a run. ``test=bist`` sets trigger-only bits before its mid-traffic run, reads ``PRED_CTRL`` after it and checks trigger-only traffic once the lanes are enabled again.
+     - ``test=bist``
+   * - E7
+     - The scan check counts only scan flops (``sg13g2_sdfrbpq``). The 1.0 final layout with 40 plain ``sg13g2_dfrbpq_1`` flops added outside every chain passes it unchanged, with 2,121 to 2,122 flops a chain, and the gate-level scan bench takes its lengths from the traced scan definition, so it passes too. Trigger-only flops placed as plain flops or left off the chains would not be seen, and the push and read logic behind them could not be tested by scan.
+     - medium
+     - The scan check must fail on any flop outside the chains other than the 49 of the TAP controller, and the 1.1 layout must show 33,989 flops on the chains. Balance is not at risk, because even all 40 flops on one chain give 2,162 against 1.02 x 2,121 = 2,163.
+     - ``make check-scan`` on the 1.1 layout, the gate-level scan bench on its netlist, and hold in the shift mode at its sign-off
