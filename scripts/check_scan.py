@@ -8,6 +8,10 @@ from check_floorplan import read_def
 CHAINS = 16
 RATIO_MAX = 1.02
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_\d+$")
+FLOP = re.compile(r"^sg13g2_s?df\w*_\d+$")
+# the TAP controller's plain flops on tck are the only flops off the chains
+TAP_PREFIX = "u_tap."
+TAP_FLOPS = 49
 LOCKUP = re.compile(r"^sg13g2_dllrq_\d+$")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
@@ -151,6 +155,14 @@ def main():
     left = flops - set(on_chain)
     if left:
         failures.append(f"{len(left)} scan flops are on no chain, such as {sorted(left)[0]}")
+    plain = {name for name, master in layout.masters.items() if FLOP.match(master) and not SCAN_FLOP.match(master)}
+    outside = sorted(name for name in plain if not name.startswith(TAP_PREFIX))
+    if outside:
+        failures.append(f"{len(outside)} flops without scan are outside the TAP controller, such as {outside[0]}")
+    tap = len(plain) - len(outside)
+    if tap != TAP_FLOPS:
+        failures.append(f"the TAP controller has {tap} flops without scan, where {TAP_FLOPS} are planned")
+    print(f"{len(flops)} scan flops on the chains, {tap} TAP flops off them")
     enable = [inst for inst in on_chain if inst in flops
               and not layout.reaches_port(layout.pin_net.get((inst, "SCE")), "scan_en")]
     if enable:

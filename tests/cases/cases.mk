@@ -8,8 +8,8 @@ RAM_MASTERS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 CASES_DIR := tests/cases
 CASES_OUT = $(BUILD_DIR)/cases
 CASES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RAM_MASTERS="$(RAM_MASTERS)" PDK_ROOT=$(PDK_ROOT)
-CASES_FAIL := hold_over scan_unbalanced scan_lockup topmetal2_over route_miss
-CASES_PASS := scan_pass topmetal2_pass route_listed
+CASES_FAIL := hold_over scan_unbalanced scan_lockup scan_plain topmetal2_over route_miss pins_moved
+CASES_PASS := scan_pass topmetal2_pass route_listed pins_same
 CASES := $(CASES_FAIL) $(CASES_PASS)
 .PHONY: check-cases-scripts $(addprefix case-,$(CASES))
 
@@ -27,11 +27,13 @@ $(CASES_OUT)/topmetal2_%.gds: $(CASES_DIR)/gen_topmetal2.py
 
 # command of each case
 case-hold_over: CASE_RUN = $(PYTHON) scripts/check_hold.py $(CASES_DIR)/hold_over/tabouret_bcr.def
-case-scan_pass case-scan_unbalanced case-scan_lockup: case-scan_%: $(CASES_OUT)/scan_%.def
-case-scan_pass case-scan_unbalanced case-scan_lockup: CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/$*.def
+case-scan_pass case-scan_unbalanced case-scan_lockup case-scan_plain: case-scan_%: $(CASES_OUT)/scan_%.def
+case-scan_pass case-scan_unbalanced case-scan_lockup case-scan_plain: CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/$*.def
 case-topmetal2_over case-topmetal2_pass: case-topmetal2_%: $(CASES_OUT)/topmetal2_%.gds
 case-topmetal2_over case-topmetal2_pass: CASE_RUN = $(PYTHON) scripts/check_topmetal2.py $(CASES_OUT)/$*.gds \
     --top tabouret_bcr --allow-shapes
+case-pins_moved case-pins_same: CASE_RUN = $(PYTHON) eco/same_pins.py $(CASES_DIR)/pins_release.lef \
+    $(CASES_DIR)/$(if $(filter case-pins_same,$@),pins_release,pins_moved).lef
 case-route_miss case-route_listed: CASE_RUN = $(PYTHON) scripts/check_route.py $(CASES_DIR)/route_miss \
     --pending $(CASES_DIR)/$*.pending
 

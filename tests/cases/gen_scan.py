@@ -7,7 +7,9 @@ SCAN_FLOP = "sg13g2_sdfrbpq_1"
 
 # chain 3 is the long one, and chain 0 turns from clk_core to tck half-way
 LONG_CHAIN = 3
-LONG_LENGTH = {"pass": 51, "unbalanced": 52, "lockup": 51}
+LONG_LENGTH = {"pass": 51, "unbalanced": 52, "lockup": 51, "plain": 51}
+TAP_FLOPS = 49
+PLAIN_FLOP = "sg13g2_dfrbpq_1"
 CROSSING_CHAIN = 0
 CROSSING_AT = LENGTH // 2
 
@@ -74,6 +76,14 @@ def build(case):
             net = scan_out if index == length - 1 else f"{flop}_q"
             netlist.connect(net, flop, "Q")
         netlist.connect(scan_out, "PIN", scan_out)
+
+    # the TAP controller's flops stay off the chains, and one more plain flop joins them in the plain case
+    plain = [f"u_tap.flop{index}" for index in range(TAP_FLOPS)]
+    if case == "plain":
+        plain.append("u_lane0.u_regs.pred_trigger_only[0]")
+    for flop in plain:
+        netlist.add(flop, PLAIN_FLOP)
+        netlist.connect("tck", flop, "CLK")
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN scan_{case} ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 400000 200000 ) ;"]
