@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Each row is a fault that the plan's review showed with a failing case, and the plan and the specification were changed as the fix column says.
-Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan.
+Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan, and rows E1 to E11 from the review of release 1.1.
 A run named in the last column is a testbench run (``test=NAME``) or a flow run.
 
 .. list-table::
@@ -153,7 +153,7 @@ The rows below are the cases that need a change or a test of their own.
      - None in the patch, which reads both bits at L5, so the record transferred at edge t is compared with the bits held after edge t+5. The rewrite run must require every record near the write, stored or not, to agree in storage and match field with the old pair or the new pair, and the records to switch once. A run that takes each record's bits at its L5 cycle failed the registered-copy variant at its first rewrite.
      - ``test=trigger_rewrite``
    * - E3
-     - The bench compares ``PRED_CTRL`` on bit 0 alone and ``test=ahb`` writes it only as 0, so the patch with the 1.0 read line, which always reads bit 1 as 0, passes ``test=ahb``, ``test=resets`` and ``test=bist`` and the trigger-only run as well. The read-back after ``hresetn`` and after a self-test then does not see the bit either.
+     - The bench compares ``PRED_CTRL`` on bit 0 alone and ``test=ahb`` writes it only as 0, so the patch with the 1.0 read line, which always reads bit 1 as 0, passes ``test=ahb``, ``test=resets`` and ``test=bist`` and the trigger-only run as well. The read-back after ``hresetn`` and after a self-test then does not see the bit either. The sign-off mutation check draws a read line that sets bit 1 in every read (mutant 31), and it survives the 1.0 runs.
      - low
      - None in the patch, whose read data is right. The bench compares ``PRED_CTRL`` bits 1:0, and ``test=ahb`` writes random trigger-only bits with the enable at 0 and reads them back.
      - ``test=ahb``, ``test=resets``, ``test=bist``
@@ -177,3 +177,23 @@ The rows below are the cases that need a change or a test of their own.
      - medium
      - The scan check must fail on any flop outside the chains other than the 49 of the TAP controller, and the 1.1 layout must show 33,989 flops on the chains. Balance is not at risk, because even all 40 flops on one chain give 2,162 against 1.02 x 2,121 = 2,163.
      - ``make check-scan`` on the 1.1 layout, the gate-level scan bench on its netlist, and hold in the shift mode at its sign-off
+   * - E8
+     - Predicates 2 and 3 of lane 0 both match every cycle record, 2 stored and 3 trigger-only. Software hands storing to predicate 3 by setting bit 1 of predicate 2 first and then clearing it in predicate 3. The records compared between the two writes match only trigger-only predicates and are dropped (13 to 15 records in three bench runs on the patched RTL, none when the bit of predicate 3 is cleared first).
+     - medium
+     - None in the patch, which is whole within one write. Interface, Predicate updates: storing is handed from one predicate to another by clearing the trigger-only bit of the new one before setting that of the old one.
+     - ``test=trigger_only``, the bit rewritten in mid-traffic in both orders
+   * - E9
+     - Synthesis of the patched RTL gives 108,264 cells against 105,788 for release 1.0, because the mapping moves throughout the block, so the change cannot take a new synthesis and must edit 1.0's routed netlist. On the 1.0 layout the worst paths into ``s6_push`` have 1.245 to 3.012 ns of slack at the slow corner and those into ``reg_rdata[1]`` 1.389 to 1.742 ns, which the added gates and their wires must keep.
+     - medium
+     - The layout edit adds hand-written logic beside the registers it reads, names each new flop as synthesis names registers (``u_laneK.u_regs.pred_trigger_only[p]``), and is proved equal to the patched RTL.
+     - equivalence of the 1.1 layout with the patched RTL, and the sign-off rtl, equiv and slack checks of 1.1
+   * - E10
+     - ``ID`` reads 0x0BC2_020A in 1.1 while the TAP's IDCODE stays 0x10BC2001, so a tester that reaches the block only through the TAP cannot tell a 1.1 block, whose chains hold 40 more flops, from a 1.0 block before it picks the scan definition.
+     - low
+     - None in the RTL, since the change asks for the version in ``ID`` alone and keeps the ports and the TAP as in 1.0. Test logic and the integration notes state that IDCODE is the same in both releases, so the chip's test program takes the release from the chip's own records or from ``ID``.
+     - ``test=tap``, ``gate-tap``
+   * - E11
+     - The planned cases as a thirteenth bench run fail the sign-off design check, which allows at most 12 runs, although all 13 pass together in 13.7 s of simulation.
+     - medium
+     - Two short runs are merged into one in the 1.1 bench, so that the trigger-only cases fit in the twelfth run.
+     - the sign-off design and bench checks of 1.1

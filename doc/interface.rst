@@ -229,13 +229,20 @@ The flag register is loaded at the 9th rising edge after the transfer edge of th
 Flags of consecutive cycle records are consecutive pulses.
 ``HITS`` of predicate p counts the same events.
 
-Cycle records with at least one match bit go, in completion order, to the lane's match FIFO.
-Cycle records without a match are not kept.
+A cycle record is stored when at least one enabled predicate whose trigger-only bit (``PRED_CTRL`` bit 1) is 0 matches it.
+Stored cycle records go, in completion order, to the lane's match FIFO, and their ``match`` field has a bit set for every enabled predicate that matched, trigger-only predicates included.
+Other cycle records are not kept.
+``MATCHES`` counts the stored cycle records.
+
+A trigger-only predicate serves the front end as a trigger on a frequent bus event, such as a polling loop or a status read, whose records would otherwise fill the record buffer.
+Its matches raise its flag at the same latency as those of any other predicate and count in ``HITS``, but they cost nothing at the record output.
+The trigger-only bit exists from ID version 0x02, and at version 0x01 every cycle record with a match was stored.
+With every trigger-only bit 0 the block behaves at its ports and registers as at version 0x01, apart from ``ID``.
 
 Merge and record output
 -----------------------
 
-Matched cycle records of all lanes are written to the 512-entry record buffer, at most one a cycle, in order of their ``time``.
+Stored cycle records of all lanes are written to the 512-entry record buffer, at most one a cycle, in order of their ``time``.
 Times are compared by the sign of their 32-bit difference.
 Records of equal time are written in lane order, lane 0 first, and records of one lane keep their completion order.
 
@@ -253,7 +260,8 @@ Throughput and source rules
 ---------------------------
 
 Each enabled lane accepts a record in every cycle while the record buffer has room, and completes a bus cycle in every record that is a bus-clock edge with a data beat.
-The record output drains one record every three cycles, so matched cycle records of all lanes may total at most one every three cycles over the long run.
+The record output drains one record every three cycles, so stored cycle records of all lanes may total at most one every three cycles over the long run.
+Records that match only trigger-only predicates are not stored and do not count against this rate (from ID version 0x02).
 Bursts above that rate are absorbed by the 512-entry record buffer.
 Full rate also needs the source to keep these rules:
 
@@ -263,7 +271,7 @@ Full rate also needs the source to keep these rules:
 3. The times of the enabled lanes stay within 2^30 ticks of each other.
 
 ``tr_ready`` of a lane is low while the lane is disabled, while its match FIFO has too little room for every record that may still be in flight to it, while the core is in reset, and while a memory self-test runs.
-A source that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no record that has matched is lost.
+A source that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no stored record is lost.
 
 Registers
 ---------
@@ -272,6 +280,7 @@ The registers are in the core domain and are reached over the AHB-Lite slave.
 Accesses must be 32-bit (``hsize`` = 2) and word-aligned.
 Any other ``hsize`` gets an ERROR response and no access is made.
 Addresses that are not listed read as 0 and ignore writes.
+Register bits that are not listed read as 0 and must be written as 0, so software written for ID version 0x01 writes ``PRED_CTRL`` bit 1 as 0.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +294,7 @@ Addresses that are not listed read as 0 and ignore writes.
      - ``ID``
      - RO
      - 
-     - 31:16 0x0BC2, 15:8 version 0x01, 7:0 NPRED
+     - 31:16 0x0BC2, 15:8 version 0x02 (0x01 in release 1.0), 7:0 NPRED
    * - 0x0004
      - ``CTRL``
      - RW
@@ -325,7 +334,7 @@ Addresses that are not listed read as 0 and ignore writes.
      - ``MATCHES``
      - RO, write clears
      - 0
-     - cycle records with a match
+     - stored cycle records, those written to the match FIFO (at version 0x01 every cycle record with a match)
    * - 0x1000 (k+1) + 0x014
      - ``TIME``
      - RO
@@ -365,7 +374,7 @@ Addresses that are not listed read as 0 and ignore writes.
      - ``PRED_CTRL``
      - RW
      - 0
-     - 0 enable
+     - 0 enable, 1 trigger only (from version 0x02)
    * - ... + 0x20
      - ``HITS``
      - RO, write clears
@@ -389,7 +398,11 @@ Predicate updates
 ~~~~~~~~~~~~~~~~~
 
 A predicate is disabled before its value and mask are rewritten.
-A cycle record compared during a rewrite can see a mix of old and new fields.
+A cycle record compared during a rewrite of the value or mask can see a mix of old and new fields.
+The trigger-only bit of an enabled predicate is changed by one ``PRED_CTRL`` write that keeps bit 0 set, so that no match is lost while it changes.
+Both bits are loaded at one edge, and every cycle record sees either the old pair of bits or the new pair.
+A cycle record compared between two such writes to different predicates sees the new bits of the first and the old bits of the second.
+Storing is therefore handed from one predicate to another by clearing the trigger-only bit of the new one before setting that of the old one.
 
 AHB-Lite timing
 ~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@ Specification
 =============
 
 ``tabouret_bcr`` is the bus-cycle reconstruction and search engine of a logic-analyzer acquisition ASIC.
-It takes transition records of up to four processor buses from the acquisition memory controller, rebuilds each bus's cycles, compares every completed cycle with a set of predicates, raises trigger flags to the front end and writes the matching cycles, in time order, to a record buffer that drains on the east edge.
+It takes transition records of up to four processor buses from the acquisition memory controller, rebuilds each bus's cycles, compares every completed cycle with a set of predicates, raises trigger flags to the front end and writes the matching cycles, except those matched only by trigger-only predicates, in time order, to a record buffer that drains on the east edge.
 It is one flat block in IHP SG13G2 with four identical lanes, a merge, a record buffer, an AHB-Lite register slave, and the test logic (scan, memory self-test and an IEEE 1149.1 TAP).
 What is seen at the ports and registers is specified in the interface document.
 
@@ -68,9 +68,9 @@ Lane pipeline
    * - L4
      - bypass, open-tenure state and split-bus error decisions, beat count, every table write (issued here, made in the next cycle), field comparators
    * - L5
-     - match bits per predicate, cycle record assembly, trigger flag launch
+     - match bits per predicate, store decision, cycle record assembly, trigger flag launch
    * - L6
-     - match FIFO write, watermark; trigger flag repeaters and output register
+     - match FIFO write of stored records, watermark; trigger flag repeaters and output register
 
 A record moves one stage a cycle and never stalls between L0 and L6.
 A record carries two table indices, because one record can bring a beat of an older tenure and the address of a new one.
@@ -105,13 +105,19 @@ Ten entries are so reserved for records in flight and six are left for the merge
 
 The trigger flag register is loaded at the 9th edge after the transfer: the cycle record at L5 launches the flag, and two repeater stages carry it to the west edge.
 
+Release 1.1 (ID version 0x02) gives each predicate a trigger-only bit, ``PRED_CTRL`` bit 1, held in the lane registers beside the enable bit and written by the same register write.
+The match bits at L5 are those of the enabled predicates that match, as in release 1.0, and they launch the trigger flags and count in ``HITS`` unchanged.
+The push into the match FIFO at L6 is registered at L5 as the OR of the match bits whose trigger-only bit is 0, and ``MATCHES`` counts the pushes.
+A record that matches only trigger-only predicates therefore takes no FIFO entry, merge slot or record buffer entry.
+With every trigger-only bit 0 the push is the OR of all match bits, as in release 1.0.
+
 ``tr_ready`` and ``trig_flag`` are registers and fall one cycle after ``hold`` rises or ``enable`` falls.
 A record transferred in that cycle after ``enable`` falls is taken normally, and one sampled at the edge where ``hold`` is first high is dropped.
 ``hold`` restarts the in-order sequence numbers, keeps the time, previous strobes and watermark, and stops watermark updates.
 ``idle`` lags the lane by one cycle.
 
-A configuration change during traffic takes effect stage by stage: strobe selects and ``len_pos`` at L1, the protocol at L2 and L4, predicates at L4 and L5.
-Software changes a lane's configuration only while the lane is disabled.
+A configuration change during traffic takes effect stage by stage: strobe selects and ``len_pos`` at L1, the protocol at L2 and L4, predicate values and masks at L4, and predicate enable and trigger-only bits at L5.
+Software changes ``LANE_CFG`` only while the lane is disabled, and a predicate's value and mask only while the predicate is disabled, as the interface document states under Predicate updates.
 ``ERR_BEAT``, ``ERR_ADDR``, ``CYCLES`` and ``MATCHES`` wrap at 32 bits, ``LANE_CFG`` reads back its defined fields only, and ``OPEN`` counts for the protocol selected.
 ``len_pos`` values of 13 to 15 take attribute bits above 15 as 0.
 A record with a delta of 0 is valid.
