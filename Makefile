@@ -134,6 +134,7 @@ include tests/cases/cases.mk
 include tests/cases/clocks.mk
 include tests/gate/gate.mk
 include model/model.mk
+include eco/eco.mk
 
 # continuous integration: model tests, the bench with mutants and coverage, the flow through
 # detailed routing with its bars, the constraints on the placed layout, and equivalence of the
@@ -142,10 +143,13 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
 
-.PHONY: all ci ci-model ci-cases ci-bench ci-flow ci-early ci-equiv signoff
-all: handoff
+.PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-early ci-equiv signoff
+all: handoff eco1-handoff
 
-ci: ci-model ci-cases ci-bench ci-flow ci-early ci-equiv
+# The benches run beside the flow, each on half the machine.
+ci: ci-model ci-cases
+	$(MAKE) -O -j 2 ci-benches ci-flow
+	$(MAKE) ci-early ci-equiv
 	@echo "ci: every step passed"
 
 ci-model:
@@ -156,6 +160,16 @@ ci-cases: check-cases-scripts check-cases-views
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
+
+ci-benches:
+	$(MAKE) ci-bench
+	$(MAKE) ci-eco1
+
+# release 1.1: the patches applied, the model tests, and the bench with mutants and coverage on the patched RTL
+ci-eco1: eco1-sources
+	$(PYTHON) -m pytest -q $(ECO1_SRC)/tests/test_model.py
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD_DIR)/signoff-ci-$(ECO1)
 
 ci-flow: route
 	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
@@ -179,9 +193,9 @@ SIGNOFF_STEPS = "sign-off|$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(
     "gate|$(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v" \
     "equiv|$(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def"
 
-signoff: handoff $(SCAN_DEF)
+signoff: handoff $(SCAN_DEF) eco1-handoff eco1-scan-def
 	@failed=""; open=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
 	    name=$${step%%|*}; \
 	    echo "signoff: step $$name"; \
 	    if sh -c "$${step#*|}"; then continue; fi; \

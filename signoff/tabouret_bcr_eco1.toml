@@ -1,0 +1,206 @@
+include = "signoff/tabouret_bcr.limits.toml"
+design = "build/eco1/design.json"
+patience = 3
+
+# release 1.1: the trigger-only bit, made as an ECO on release 1.0's final layout
+[files]
+synth = "build/eco1/synth/tabouret_bcr.v"
+def = "build/eco1/final/tabouret_bcr.def"
+gds = "build/eco1/final/tabouret_bcr.gds"
+
+[decks]
+extra_rules = false
+
+[frozen]
+start = "build/final/tabouret_bcr.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_lane*.u_regs.pred_trigger_only*",
+    "_111084_", "_111085_", "_111086_", "_111087_",
+    "_106833_", "_106834_", "_106835_", "_106836_",
+    "_127588_", "_127589_", "_107156_", "_107157_", "load_slew50121",
+    "_100103_", "_100104_", "_100105_", "_100106_", "load_slew51362"]
+reason = "The 40 trigger-only flops are new sinks of the core clock. The 18 cells removed formed each lane's OR of its match bits into the match FIFO's push register, which the edit replaces by an OR of the bits of predicates that are not trigger-only."
+
+# the patch's size: 40 flops with their write, read and push logic, about 430 cells, and the repeaters, hold
+# buffers and diodes that their wires need; no cell of release 1.0 moves or changes size
+[[goal]]
+figure = "cells_added"
+max = 520
+
+[[goal]]
+figure = "cells_removed"
+max = 18
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the 750 nets that the edit touches, and their neighbours that detailed routing moves
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asserts asynchronously and is released through the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2"]
+reason = "asserts asynchronously and is released through the fabric's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "The TAP reset is asynchronous at both edges, as IEEE 1149.1 allows. With tms high every TAP register takes its reset value again at the next tck edge, so a release close to an edge changes no state."
+
+# in scan test the resets bypass their synchronizers
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_core_n", "hresetn"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only while the clocks are stopped"
+
+# register access handshake between hclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.request"]
+to = ["u_crossing.u_request_sync.stage1"]
+reason = "request level of the four-phase handshake, into the core through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.ack"]
+to = ["u_crossing.u_ack_sync.stage1"]
+reason = "acknowledge level of the four-phase handshake, back into the fabric through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_crossing.u_core_ready_sync.stage1"]
+reason = "the core's reset level tells the fabric that the core is ready, through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.access_addr", "u_crossing.access_write", "u_crossing.access_wdata"]
+reason = "held access, loaded before the request rises and kept until the acknowledge returns, so the core reads it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.read_data"]
+reason = "read snapshot, loaded before the acknowledge rises and kept until the next access, so the fabric reads it only behind the synchronized acknowledge"
+
+# self-test between tck and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_run"]
+to = ["u_bist_run_sync.stage1"]
+reason = "self-test start level from the TAP, into the core through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done"]
+to = ["u_tap.u_done_sync.stage1"]
+reason = "self-test done level, into tck through the synchronizer inside the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail_status"]
+reason = "the fail flags are steady while the synchronized done is high, and the TAP captures them masked by it"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to another"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "accesses are 32-bit and word-aligned, so the slave ignores the byte address"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats BUSY as IDLE, so htrans[1] alone tells whether a transfer starts"
+
+# resets and scan: the project's own port budgets
+# scan pins get a quarter of the core period in every mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# functional ports keep their budgets in scan test
+[[timing.port]]
+name = ["tr_*", "trig_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = ["rec_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
+
+[power]
+workload = "test=workload"
+
+# coverage
+[[coverage.exclude]]
+module = "bcr_ahb_slave"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of its type, from reset and from the next-state logic, so the two spare codes never occur"
+
+[[coverage.exclude]]
+module = "bcr_bist_ctrl"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of its type, from reset and from the next-state logic, so the two spare codes never occur"
