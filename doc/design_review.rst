@@ -146,32 +146,32 @@ The rows below are the cases that need a change or a test of their own.
      - Predicate 0 of lane 0 is trigger-only and matches every cycle record at full rate (a polling loop). Under a rule that a predicate is disabled before its trigger-only bit is rewritten, software writes ``PRED_CTRL`` 0 and then 3, and the predicate is off for the length of one access, 6 to 9 ``hclk`` cycles or about 16 to 23 core cycles. In a bench run on the patched RTL, 23 cycle records lost their flag and their ``HITS`` count at each such rewrite, and none was lost when 3 was written over 1.
      - medium
      - Interface, Predicate updates: the trigger-only bit of an enabled predicate is changed by one ``PRED_CTRL`` write that keeps bit 0 set, and every cycle record sees the old pair of bits or the new pair. Disabling first stays the rule for values and masks. The specification's rule that configuration changes only while the lane is disabled should name ``LANE_CFG`` alone. No RTL change, because the patch loads both bits at one edge.
-     - ``test=trigger_rewrite``
+     - ``test=trigger`` (its rewrite phase, 19 writes in mid-traffic)
    * - E2
      - If the trigger-only bit took effect one stage after the enable (a copy registered once more, or the bit applied at the L6 FIFO write), a write of ``PRED_CTRL`` from 0 to 3 in mid-traffic lets one record see the new enable with the old trigger-only bit. It is stored with a match field of 0x001, which holds only the trigger-only predicate. A rewrite run that judges records by the end of the AHB write takes this for a late switch.
      - medium
      - None in the patch, which reads both bits at L5, so the record transferred at edge t is compared with the bits held after edge t+5. The rewrite run must require every record near the write, stored or not, to agree in storage and match field with the old pair or the new pair, and the records to switch once. A run that takes each record's bits at its L5 cycle failed the registered-copy variant at its first rewrite.
-     - ``test=trigger_rewrite``
+     - ``test=trigger`` (its rewrite phase, each record held to the old or the new pair)
    * - E3
      - The bench compares ``PRED_CTRL`` on bit 0 alone and ``test=ahb`` writes it only as 0, so the patch with the 1.0 read line, which always reads bit 1 as 0, passes ``test=ahb``, ``test=resets`` and ``test=bist`` and the trigger-only run as well. The read-back after ``hresetn`` and after a self-test then does not see the bit either. The sign-off mutation check draws a read line that sets bit 1 in every read (mutant 31), and it survives the 1.0 runs.
      - low
-     - None in the patch, whose read data is right. The bench compares ``PRED_CTRL`` bits 1:0, and ``test=ahb`` writes random trigger-only bits with the enable at 0 and reads them back.
-     - ``test=ahb``, ``test=resets``, ``test=bist``
+     - None in the patch, whose read data is right. The 1.1 bench compares ``PRED_CTRL`` bits 1:0 wherever it reads the register, and its trigger run writes the bit and reads it back after each reset and after a self-test.
+     - ``test=trigger`` (phases trigger_alone, trigger_resets and trigger_bist), and the mutation check
    * - E4
      - The 1.0 interface defines only bit 0 of ``PRED_CTRL`` and says nothing of writes to its other bits. Software written for 1.0 that enables a predicate with a write of 0xFFFF_FFFF gets a trigger-only predicate in 1.1, and ``PRED_CTRL`` reads 3. Its matches raise flags, but no record is stored and ``MATCHES`` stays 0, against the rule that 1.1 behaves as 1.0 while every trigger-only bit is 0.
      - low
      - Interface: bits that a register does not define read as 0 and must be written as 0, and the trigger-only text notes that software for version 0x01 writes ``PRED_CTRL`` bit 1 as 0. No RTL change, since the bit must be writable.
-     - ``test=ahb``
+     - ``test=trigger`` (phase trigger_alone, where 0xFFFF_FFFE reads back as 2)
    * - E5
      - A trigger-only predicate on a polling loop counts ``HITS`` on every cycle for as long as the loop runs, where 1.0 held matches to one in three cycles over the long run. ``HITS`` steps its high half from a carry decided one count ahead, and no 1.0 run carries a counter past 0xFFFF on consecutive counts (``test=wrap`` steps ``HITS`` on every other cycle record and pauses the other counters at 0xFFFF).
      - low
      - None. The counter is right by reading, and a bench run on the patched RTL with a trigger-only match on every cycle record gave ``HITS`` and ``CYCLES`` of 66,048 on each lane, with every record accepted.
-     - ``test=trigger_only``, its full-rate part run past 65,536 matches of one predicate
+     - ``test=trigger`` (phase trigger_rate, 66,000 records a lane with a trigger-only match on each)
    * - E6
      - The planned runs set trigger-only bits for the resets but not for a self-test, which holds the lanes in synchronous clear and clears the lane enables (S5). A design that also dropped the bits, or their use, would leave a polling predicate storing every match once the lanes are enabled again, three times the drain rate, so the match FIFO fills and ``tr_ready`` falls. Such a variant passed the trigger-only run and failed a self-test run with the bits set at its first record.
      - medium
-     - None in the patch, where the bits sit beside the enables in the lane registers, which the self-test hold does not clear, and the interface keeps the configuration through a run. ``test=bist`` sets trigger-only bits before its mid-traffic run, reads ``PRED_CTRL`` after it and checks trigger-only traffic once the lanes are enabled again.
-     - ``test=bist``
+     - None in the patch, where the bits sit beside the enables in the lane registers, which the self-test hold does not clear, and the interface keeps the configuration through a run. The 1.1 bench sets trigger-only bits before a self-test in mid-traffic, reads ``PRED_CTRL`` after it and checks trigger-only traffic once the lanes are enabled again.
+     - ``test=trigger`` (phase trigger_bist)
    * - E7
      - The scan check counts only scan flops (``sg13g2_sdfrbpq``). The 1.0 final layout with 40 plain ``sg13g2_dfrbpq_1`` flops added outside every chain passes it unchanged, with 2,121 to 2,122 flops a chain, and the gate-level scan bench takes its lengths from the traced scan definition, so it passes too. Trigger-only flops placed as plain flops or left off the chains would not be seen, and the push and read logic behind them could not be tested by scan.
      - medium
@@ -181,7 +181,7 @@ The rows below are the cases that need a change or a test of their own.
      - Predicates 2 and 3 of lane 0 both match every cycle record, 2 stored and 3 trigger-only. Software hands storing to predicate 3 by setting bit 1 of predicate 2 first and then clearing it in predicate 3. The records compared between the two writes match only trigger-only predicates and are dropped (13 to 15 records in three bench runs on the patched RTL, none when the bit of predicate 3 is cleared first).
      - medium
      - None in the patch, which is whole within one write. Interface, Predicate updates: storing is handed from one predicate to another by clearing the trigger-only bit of the new one before setting that of the old one.
-     - ``test=trigger_only``, the bit rewritten in mid-traffic in both orders
+     - the order is a rule for software, stated in the interface and not run; each single write is covered by the rewrite phase of ``test=trigger``
    * - E9
      - Synthesis of the patched RTL gives 108,264 cells against 105,788 for release 1.0, because the mapping moves throughout the block, so the change cannot take a new synthesis and must edit 1.0's routed netlist. On the 1.0 layout the worst paths into ``s6_push`` have 1.245 to 3.012 ns of slack at the slow corner and those into ``reg_rdata[1]`` 1.389 to 1.742 ns, which the added gates and their wires must keep.
      - medium
@@ -195,5 +195,5 @@ The rows below are the cases that need a change or a test of their own.
    * - E11
      - The planned cases as a thirteenth bench run fail the sign-off design check, which allows at most 12 runs, although all 13 pass together in 13.7 s of simulation.
      - medium
-     - Two short runs are merged into one in the 1.1 bench, so that the trigger-only cases fit in the twelfth run.
+     - The 1.1 bench plays ``tap`` and ``model`` in one run (``+test=tap,model``), each from a fresh power-up, and the trigger-only cases in the twelfth (``+test=trigger``).
      - the sign-off design and bench checks of 1.1

@@ -4,9 +4,9 @@
 ECO1 := eco1
 ECO1_DIR := $(BUILD_DIR)/$(ECO1)
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch) eco/gate.patch
 ECO1_COPIED := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst tb/models/*.v) \
-    $(wildcard model/*.py model/*.rst) tests/test_model.py
+    $(wildcard model/*.py model/*.rst) tests/test_model.py tests/gate/gate_tb.sv
 export ECO1_DIR ECO1_SRC
 
 .PHONY: eco1-sources
@@ -101,8 +101,13 @@ eco1-check-views:
 	    VIEW_CHECKS_DIR=$(ECO1_CHECKS_DIR)/views SIGNOFF_TIMING_DIR=$(ECO1_SIGNOFF_DIR)/timing
 	$(PYTHON) eco/same_pins.py $(HANDOFF_DIR)/$(TOP).lef $(ECO1_HANDOFF_DIR)/$(TOP).lef
 
-eco1-gate:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k gate NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR)
+# the gate-level benches of 1.0, patched for the version that ID reads
+ECO1_GATE_SOURCES = $(ECO1_SRC)/tb/bcr_tb_pkg.sv $(ECO1_SRC)/tests/gate/gate_tb.sv tests/gate/sg13g2_slgcp_1.v \
+    $(ECO1_GATE_DIR)/cells.v $(wildcard tb/models/*.v)
+
+eco1-gate: eco1-sources
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k gate NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR) \
+	    GATE_SOURCES="$(ECO1_GATE_SOURCES)"
 
 eco1-scan-def:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-def NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR)
