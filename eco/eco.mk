@@ -109,8 +109,13 @@ eco1-gate: eco1-sources
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k gate NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR) \
 	    GATE_SOURCES="$(ECO1_GATE_SOURCES)"
 
+# scan definition of 1.1, with its committed copy, which sign-off holds to the built one
 eco1-scan-def:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-def NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR)
+
+.PHONY: eco1-renew-scan-def
+eco1-renew-scan-def: eco1-scan-def
+	cp $(ECO1_SCAN_DEF) doc/scan_chains_1.1.def
 
 # the 1.1 layout's netlist proved equal to the patched RTL
 eco1-equiv: $(ECO1_SYNTH_DIR)/$(TOP).v

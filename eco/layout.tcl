@@ -223,36 +223,41 @@ proc remove_dead {net} {
     }
 }
 
-# Leaves of the core clock tree with room under the fanout limit of 8 and flops alone as sinks, by the middle of
-# their sinks. A new flop takes the nearest, since its twin's leaf may be full, and a leaf that also feeds clock
-# gates would move the clocks behind them.
+# Leaves of the core clock tree with room under the fanout limit of 8 and scan flops alone as sinks, by the
+# middle of their sinks. A new flop takes the leaf nearest its enable twin and stands beside one of that leaf's
+# flops, since the twin's own leaf may be full, a long branch slows the edges at every sink of a leaf, and a leaf
+# that also feeds clock gates would move the clocks behind them.
 set leaf_fanout 8
 set leaves {}
 foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_[0-9]+_clk_core$} [$net getName]]} continue
-    set xs {}
-    set ys {}
-    set flops_only 1
+    set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^sg13g2_s?dfrbpq_} [[$inst getMaster] getName]]} {
-            set flops_only 0
+        if {![regexp {^sg13g2_sdfrbpq_} [[$inst getMaster] getName]]} {
+            set sinks {}
             break
         }
+        lappend sinks $inst
+    }
+    if {![llength $sinks] || [llength $sinks] >= $leaf_fanout} continue
+    set xs {}
+    set ys {}
+    foreach inst $sinks {
         lassign [$inst getLocation] x y
         lappend xs $x
         lappend ys $y
     }
-    if {!$flops_only || [llength $xs] >= $leaf_fanout || ![llength $xs]} continue
     dict set leaves $net [list [expr {round([tcl::mathfunc::avg {*}$xs])}] [expr {round([tcl::mathfunc::avg {*}$ys])}] \
-        [llength $xs]]
+        [llength $sinks] $sinks]
 }
-proc nearest_leaf {inst} {
-    lassign [$inst getLocation] x y
+
+# the leaf nearest a place, and the flop of that leaf nearest the middle of its sinks
+proc nearest_leaf {x y} {
     set best ""
     dict for {net leaf} $::leaves {
-        lassign $leaf leaf_x leaf_y sinks
+        lassign $leaf leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -260,16 +265,25 @@ proc nearest_leaf {inst} {
         }
     }
     if {$best eq ""} {
-        error "eco1: no clock leaf has room for [$inst getName]"
+        error "eco1: no clock leaf has room near $x $y"
     }
-    lassign [dict get $::leaves $best] leaf_x leaf_y sinks
-    incr sinks
-    if {$sinks >= $::leaf_fanout} {
+    lassign [dict get $::leaves $best] leaf_x leaf_y count sinks
+    incr count
+    if {$count >= $::leaf_fanout} {
         dict unset ::leaves $best
     } else {
-        dict set ::leaves $best [list $leaf_x $leaf_y $sinks]
+        dict set ::leaves $best [list $leaf_x $leaf_y $count $sinks]
     }
-    return $best
+    set neighbour ""
+    foreach inst $sinks {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$neighbour eq "" || $distance < $neighbour_distance} {
+            set neighbour $inst
+            set neighbour_distance $distance
+        }
+    }
+    return [list $best $neighbour]
 }
 
 # lane registers: trigger-only bits, their writes and read-back, and the match FIFO's push
@@ -342,24 +356,25 @@ for {set lane 0} {$lane < 4} {incr lane} {
         set strobe [expr {$p < 5 ? $write_control : $write_control_half1}]
         set data [expr {$p < 5 ? $write_data_half0 : $write_data_half1}]
         set read_select $select
-        anchor [list $twin]
+        lassign [nearest_leaf {*}[$twin getLocation]] leaf neighbour
+        anchor [list $neighbour]
         set write [cell sg13g2_and2_1 ${name}_pred${p}_write [list A $strobe B $select] X]
 
-        # the new register beside its enable twin, on a clock leaf near it, with the twin's reset and scan enable
+        # the new register beside a flop of its clock leaf, with the reset of its enable twin
         set flop [new_inst $scan_flop "$regs.pred_trigger_only\\\[$p\\\]\$_DFFE_PN0P_"]
         set bit_net [odb::dbNet_create $block "$regs.pred_trigger_only\\\[$p\\\]"]
         attach $flop Q $bit_net
         set next [cell sg13g2_mux2_1 ${name}_pred${p}_next [list A0 $bit_net A1 $data S $write] X]
         attach $flop D $next
         lappend changed_registers $flop
-        attach $flop CLK [nearest_leaf $flop]
+        attach $flop CLK $leaf
         attach $flop RESET_B [pin_net $twin RESET_B]
-        attach $flop SCE [pin_net $twin SCE]
+        attach $flop SCE [pin_net $neighbour SCE]
 
-        # stitched into the chain just ahead of its twin, in the same clock domain
-        set chain_in [pin_net $twin SCD]
+        # stitched into the chain just ahead of that flop, on the same leaf
+        set chain_in [pin_net $neighbour SCD]
         attach $flop SCD $chain_in
-        attach $twin SCD $bit_net
+        attach $neighbour SCD $bit_net
 
         anchor [lmap bit {9 8 7 6} {register_of $regs.address_q\[$bit\]}]
         lappend read_terms [cell sg13g2_and2_1 ${name}_pred${p}_read [list A $read_select B $bit_net] X]

@@ -28,3 +28,11 @@ route-18,2026-12-25,after 625c8b3,clock tree,0.145,0,0.031,,,3183133,route-17's 
 route-19,2026-12-25,after 4d74ff8,detailed route,0.089,0,-0.070,0,0,3336540,route-17's placement; 346 copies of the FIFO slot clock gates by script; RAM feed aim 0.36 ns; skew 0.878 ns at slow; hold cells 1.05%; not kept
 route-20,2026-12-25,after 4d74ff8,detailed route,0.045,0,0.049,0,0,3355627,as route-19 with gates of 32 registers or more copied (370 copies); skew 0.799 ns at slow; hold cells 1.14%; not kept
 signoff-7,2026-12-25,d4219c3,make signoff from a clean checkout,0.176,,0.025,0,0,3284873,route-13 rebuilt exactly; SIGNOFF PASS with 30 checks; every own check and view check passes but check-density (open); 96 minutes
+eco1-1,2026-12-25,after 333883b,ECO edit routed,-1.067,-4.384,0.041,0,0,3290725,first edit: each new cell at the middle of the cells on its nets; a push input and an address decode 200 um away loaded 1.0's match and address nets; not kept
+eco1-2,2026-12-25,after 333883b,ECO edit routed,-0.275,-0.665,0.041,0,0,3290897,cells beside their anchors and new nets repaired alone; address flops of 1.0 still drove the new decode wires; not kept
+eco1-3,2026-12-25,after 333883b,ECO edit routed,-0.131,-0.131,0.041,0,0,3291383,new loads on 1.0's nets behind tap buffers; one 500 um push wire left unbuffered; not kept
+eco1-4,2026-12-25,after 333883b,ECO edit routed,0.174,0,0.041,0,0,,new nets repaired to 0.8 ns edges with 0.15 ns setup margin; new flops on their twins' clock leaves broke the fanout limit (12 of 8); antenna repair moved 322 nets of 1.0; not kept
+eco1-5,2026-12-25,after 333883b,ECO edit routed,0.174,0,-0.178,0,0,3291616,new flops on the nearest clock leaf with room; one such leaf fed clock gates and moved the clocks behind them; not kept
+eco1-6,2026-12-25,25592cd,ECO edit routed,0.174,0,0.041,0,0,3291888,leaves of flops alone with room; hold repair of new paths; antenna repair leaves 1.0's nets; 499 cells added; SIGNOFF FAIL at typical clock pin slew (335 ps of 150) on the leaves given long branches to the new flops, record row missing; not kept
+signoff-eco1-1,2026-12-25,25592cd,sign-off of eco1-6 in the work tree,0.1755,,0.0250,0,0,3291888,SIGNOFF FAIL: 29 passed; clocks (typical clock pin slew 335 ps of 150 at 97 pins) and record (no row yet) failed; frozen and goals passed
+eco1-7,2026-12-25,see run record,ECO edit routed,0.174,0,0.041,0,0,3292639,each new flop beside a flop of the leaf nearest its twin and stitched ahead of it; 529 cells added; new flops' clock pins 20 to 42 ps at typical (OpenSTA); kept

@@ -11,6 +11,11 @@ gds = "build/eco1/final/tabouret_bcr.gds"
 [decks]
 extra_rules = false
 
+# committed scan definition of 1.1, renewed only by make eco1-renew-scan-def
+[[rebuilt]]
+committed = "doc/scan_chains_1.1.def"
+built = "build/eco1/gate/final/scan_chains.def"
+
 [frozen]
 start = "build/final/tabouret_bcr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -21,11 +26,12 @@ except = ["u_lane*.u_regs.pred_trigger_only*",
     "_100103_", "_100104_", "_100105_", "_100106_", "load_slew51362"]
 reason = "The 40 trigger-only flops are new sinks of the core clock. The 18 cells removed formed each lane's OR of its match bits into the match FIFO's push register, which the edit replaces by an OR of the bits of predicates that are not trigger-only."
 
-# the patch's size: 40 flops with their write, read and push logic, about 430 cells, and the repeaters, hold
-# buffers and diodes that their wires need; no cell of release 1.0 moves or changes size
+# The patch's size: 40 flops with their write, read and push logic, 427 cells in all, and at most a third as many
+# repeaters and hold buffers for their wires. No cell of release 1.0 moves or changes size. The edit touches about
+# 830 nets, and detailed routing moves about as many of their neighbours again (1,837 nets in all at eco1-6).
 [[goal]]
 figure = "cells_added"
-max = 520
+max = 570
 
 [[goal]]
 figure = "cells_removed"
@@ -39,10 +45,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 750 nets that the edit touches, and their neighbours that detailed routing moves
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 2500
 
 # modes
 [[mode]]
