@@ -193,7 +193,7 @@ SIGNOFF_STEPS = "sign-off|$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(
     "gate|$(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v" \
     "equiv|$(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def"
 
-signoff: handoff $(SCAN_DEF) eco1-handoff eco1-scan-def
+signoff: handoff $(SCAN_DEF) eco1-handoff eco1-scan-def eco1-synth
 	@failed=""; open=""; \
 	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
 	    name=$${step%%|*}; \
