@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Compare the pins of two LEF abstracts: names, directions, uses, layers and shapes.
 
+Antenna figures follow the wires behind a pin, which an edit's routing may move, so they are printed where they
+differ and not judged.
+
 usage: same_pins.py RELEASE.lef CHANGED.lef
 """
 import re
@@ -19,7 +22,9 @@ def pins(path):
             if name is None and match:
                 name, body = match.group(1), []
             elif name is not None and re.match(rf"^\s*END\s+{re.escape(name)}\s*$", line):
-                found[name] = tuple(" ".join(text.split()) for text in body if text.strip())
+                lines = [" ".join(text.split()) for text in body if text.strip()]
+                found[name] = (tuple(line for line in lines if not line.startswith("ANTENNA")),
+                               tuple(line for line in lines if line.startswith("ANTENNA")))
                 name = None
             elif name is not None:
                 body.append(line)
@@ -40,8 +45,10 @@ def main(argv):
             failures.append(f"pin {name} is missing")
         elif name not in release:
             failures.append(f"pin {name} is new")
-        elif release[name] != changed[name]:
+        elif release[name][0] != changed[name][0]:
             failures.append(f"pin {name} differs")
+        elif release[name][1] != changed[name][1]:
+            print(f"note: pin {name} has other antenna figures: {' '.join(set(changed[name][1]) - set(release[name][1]))}")
     print(f"{len(release)} pins in {argv[1]}, {len(changed)} in {argv[2]}")
     for failure in failures:
         print(f"FAIL {failure}")

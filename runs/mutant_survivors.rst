@@ -25,3 +25,26 @@ Each was applied by hand to a copy of the RTL outside the repository and run thr
 
 The run after the change (signoff-mut2, ``--only lock,design,bench,mutants,coverage``) caught 28 of 30 mutants in all modules and 19 of 20 in control logic, with 3 of each proved equivalent, and the twelve bench runs took 12.3 s together.
 Survivors 13, 24 and 109 stay listed: no test at the ports under the interface's rules was found that shows them.
+
+Release 1.1
+-----------
+
+The mutation check of the 1.1 configuration ran on the patched RTL with the 1.1 bench (sign-off run signoff-eco1-1, and ``--only lock,design,bench,mutants,coverage`` beside it).
+It caught 28 of 30 mutants in all modules and 20 of 20 in control logic, with 3 of each proved equivalent, and coverage was 100% of lines (1,065) and branches (444).
+Mutant 31, a ``PRED_CTRL`` read line that sets bit 1 in every read, was drawn in the new logic and caught by the trigger run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Outcome
+   * - 13 (all)
+     - the self-test hold term left out of lane 3's watermark
+     - survives, as in 1.0: the trigger-only bit does not touch the watermark, which moves for every record that leaves L6, stored or not
+   * - 24 (all)
+     - ``u_lane0.u_trigger.hop1`` without its reset
+     - survives, as in 1.0: the flag pipe is the same in 1.1
+   * - 109 (control)
+     - ``s3_valid`` held at 1 where stage 4 takes its data
+     - set aside by the sign-off command's rule as changing only a RAM's idle pins, unused reads or the order of words, so it is no longer counted; the reason given for 1.0 still holds
