@@ -20,6 +20,9 @@ The outline was fixed at RTL freeze by this derivation with the synthesized cell
 The synthesized netlist at NPRED = 10 has 105,788 cells, the RAMs included, and 33,998 flops.
 Less the 7,566 buffers that layout builds again, and with every flop outside the TAP counted as its scan flop sg13g2_sdfrbpq_1, its cells take 2,791,892 um2.
 The figures on this page use the frozen outline.
+The floorplan script still derives the outline from the synthesized cell area on every run, and after the freeze the result rests on the sign-off goal for the die area, which holds it to 8,126,000 to 8,127,000 um2.
+The figures fixed at the freeze (die 3,973.92 x 2,044.98 um, core 3,953.76 x 1,976.94 um) are the outline from then on, and a later derivative of the block writes them into its floorplan as fixed figures rather than deriving them again.
+Release 1.1 is an edit of release 1.0's layout, so it keeps this outline without running the floorplan, and its sign-off holds it unchanged from 1.0 (frozen outline).
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +406,7 @@ Scan chains
 The 16 chains are stitched by placement.
 The placed scan flops are split at their median height into a north and a south half, and each half from west to east into eight columns of equal flop count.
 Chain c takes column c mod 8 of the north half for c below 8 and of the south half otherwise, so every chain holds 2,121 or 2,122 of the 33,949 scan flops.
+Release 1.1 adds its 40 trigger-only flops to the chains of the clock leaves beside them, so eight chains hold 2,124 to 2,130 flops there (Test logic, Scan chains).
 Its ends are pins on that half's edge at the middle of eighth c mod 8 of the core width (494.22 um), which need not be the middle of its column.
 The TAP controller's flops are on no chain.
 
