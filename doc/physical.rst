@@ -406,9 +406,9 @@ Scan chains
 The 16 chains are stitched by placement.
 The placed scan flops are split at their median height into a north and a south half, and each half from west to east into eight columns of equal flop count.
 Chain c takes column c mod 8 of the north half for c below 8 and of the south half otherwise, so every chain holds 2,121 or 2,122 of the 33,949 scan flops.
-Release 1.1 adds its 40 trigger-only flops to the chains of the clock leaves beside them, so eight chains hold 2,124 to 2,130 flops there (Test logic, Scan chains).
 Its ends are pins on that half's edge at the middle of eighth c mod 8 of the core width (494.22 um), which need not be the middle of its column.
 The TAP controller's flops are on no chain.
+Release 1.1 adds its 40 trigger-only flops to the chains of the clock leaves beside them, so eight chains hold 2,124 to 2,130 flops (Test logic, Scan chains).
 
 Timing budgets
 --------------
