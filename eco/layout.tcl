@@ -492,7 +492,7 @@ puts "eco1: $rerouted nets routed again"
 global_route -end_incremental
 
 # antenna diodes on the new global routes, placed while release 1.0's cells are still locked and its nets marked
-repair_antennas sg13g2_antennanp -ratio_margin 30 -spare_given
+hook eco_antennas
 foreach inst $kept_insts {
     $inst setDoNotTouch 0
 }
