@@ -458,11 +458,12 @@ foreach net [$block getNets] {
         lappend marked_nets $net
     }
 }
-# Edges are held to the routing stage's 0.8 ns, so that the new wires across a lane get their repeaters, and the
-# new paths keep a margin for what detailed routing adds. The libraries' own limits apply again after the repairs.
-set eco_max_slew 0.8
+# Edges are held to 0.5 ns, so that the new wires across a lane get their repeaters, and the new paths keep 0.5 ns
+# of margin for sign-off's wider wires and 5% derate: with 0.8 ns and 0.15 ns, a push input 500 um from its OR tree
+# read +0.314 ns here and -0.143 ns at sign-off. The libraries' own limits apply again after the repairs.
+set eco_max_slew 0.5
 set library_max_slew 10.0
-set eco_setup_margin 0.15
+set eco_setup_margin 0.5
 foreach mode $modes {
     set_mode $mode
     set_max_transition $eco_max_slew [current_design]

@@ -26,12 +26,12 @@ except = ["u_lane*.u_regs.pred_trigger_only*",
     "_100103_", "_100104_", "_100105_", "_100106_", "load_slew51362"]
 reason = "The 40 trigger-only flops are new sinks of the core clock. The 18 cells removed formed each lane's OR of its match bits into the match FIFO's push register, which the edit replaces by an OR of the bits of predicates that are not trigger-only."
 
-# The patch's size: 40 flops with their write, read and push logic, 427 cells in all, and at most a third as many
+# The patch's size: 40 flops with their write, read and push logic, 427 cells in all, and at most half as many
 # repeaters and hold buffers for their wires. No cell of release 1.0 moves or changes size. The edit touches about
 # 830 nets, and detailed routing moves about as many of their neighbours again (1,837 nets in all at eco1-6).
 [[goal]]
 figure = "cells_added"
-max = 570
+max = 640
 
 [[goal]]
 figure = "cells_removed"
