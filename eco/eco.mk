@@ -96,6 +96,10 @@ ECO1_CHECK_VARIABLES = CHECK_LAYOUT_DIR=$(ECO1_FINAL_DIR) CHECKS_DIR=$(ECO1_CHEC
 eco1-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(ECO1_CHECKS) $(ECO1_CHECK_VARIABLES)
 
+# one check, as a step of make signoff
+eco1-check-%:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-$* $(ECO1_CHECK_VARIABLES)
+
 eco1-check-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-views FINAL_DIR=$(ECO1_FINAL_DIR) HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
 	    VIEW_CHECKS_DIR=$(ECO1_CHECKS_DIR)/views SIGNOFF_TIMING_DIR=$(ECO1_SIGNOFF_DIR)/timing
@@ -124,7 +128,7 @@ eco1-equiv: $(ECO1_SYNTH_DIR)/$(TOP).v
 
 # sign-off steps of release 1.1, run by make signoff after those of 1.0
 ECO1_SIGNOFF_STEPS = "$(ECO1)-sign-off|$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    $(foreach check,$(ECO1_CHECKS),"$(ECO1)-$(check)|$(MAKE) $(check) $(ECO1_CHECK_VARIABLES)") \
+    $(foreach check,$(ECO1_CHECKS),"$(ECO1)-$(check)|$(MAKE) $(ECO1)-$(check)") \
     "$(ECO1)-check-views|$(MAKE) eco1-check-views" \
     "$(ECO1)-gate|$(MAKE) eco1-gate" \
     "$(ECO1)-equiv|$(MAKE) eco1-equiv"
