@@ -36,3 +36,5 @@ eco1-5,2026-12-25,after 333883b,ECO edit routed,0.174,0,-0.178,0,0,3291616,new f
 eco1-6,2026-12-25,25592cd,ECO edit routed,0.174,0,0.041,0,0,3291888,leaves of flops alone with room; hold repair of new paths; antenna repair leaves 1.0's nets; 499 cells added; SIGNOFF FAIL at typical clock pin slew (335 ps of 150) on the leaves given long branches to the new flops, record row missing; not kept
 signoff-eco1-1,2026-12-25,25592cd,sign-off of eco1-6 in the work tree,0.1755,,0.0250,0,0,3291888,SIGNOFF FAIL: 29 passed; clocks (typical clock pin slew 335 ps of 150 at 97 pins) and record (no row yet) failed; frozen and goals passed
 eco1-7,2026-12-25,see run record,ECO edit routed,0.174,0,0.041,0,0,3292639,each new flop beside a flop of the leaf nearest its twin and stitched ahead of it; 529 cells added; new flops' clock pins 20 to 42 ps at typical (OpenSTA); kept
+signoff-8,2026-12-25,796824a,make signoff from a clean checkout (both releases),0.1755,,0.0250,0,0,3284873,1.0: route-13 rebuilt exactly; SIGNOFF PASS (29 passed); own checks pass but check-density (open); 1.1 (eco1-7): SIGNOFF FAIL on setup -0.143 ns (lane 2 push) and a step-quoting fault that failed eco1-check-power; 11307 s
+eco1-8,2026-12-25,fa9684a,ECO edit routed,0.174,0,0.041,0,0,3293454,new nets repaired to 0.5 ns edges and 0.5 ns setup margin; changed endpoints +0.763 ns setup and +0.267 ns hold; 601 cells added; kept

@@ -14,3 +14,18 @@ tabouret_bcr,setup_slack_ns,0.175541
 tabouret_bcr,synth_cells,105770
 tabouret_bcr,timed_endpoints,408456
 tabouret_bcr,wire_length_um,1.38036e+07
+tabouret_bcr_eco1,bench_accept_permille,1000
+tabouret_bcr_eco1,bench_cycles,3615
+tabouret_bcr_eco1,cell_area_um2,3.29345e+06
+tabouret_bcr_eco1,core_area_um2,7.81635e+06
+tabouret_bcr_eco1,die_area_um2,8.12659e+06
+tabouret_bcr_eco1,excepted_endpoints,128376
+tabouret_bcr_eco1,exceptions,12
+tabouret_bcr_eco1,hold_slack_ns,0.024992
+tabouret_bcr_eco1,max_delays_ns,117.692
+tabouret_bcr_eco1,period_ns,7.692
+tabouret_bcr_eco1,power_mw,138.266
+tabouret_bcr_eco1,setup_slack_ns,0.17554
+tabouret_bcr_eco1,synth_cells,108246
+tabouret_bcr_eco1,timed_endpoints,408936
+tabouret_bcr_eco1,wire_length_um,1.39687e+07
