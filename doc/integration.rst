@@ -9,6 +9,7 @@ The ports and registers are specified in the interface document, and the floorpl
 
 The figures below come from the route-13 layout, built by the flow at commit 731313c, unless a section names another run.
 Sign-off figures are from the whole sign-off of that layout (signoff-6).
+Release 1.1 is a functional change made as an ECO on that layout, and what it changes for the chip is given in Release 1.1.
 
 Clocks
 ------
@@ -230,14 +231,14 @@ Memory controller
 
 The memory controller transfers a record on a lane in every cycle in which that lane's ``tr_valid`` and ``tr_ready`` are both high at the rising edge of ``clk_core``.
 ``tr_ready`` is a register output, and a lane keeps every record it has accepted.
-The lanes run at full rate while the record buffer has room and the matched cycle records of all lanes total at most one a cycle, provided the controller keeps the source rules of the interface document:
+The lanes run at full rate while the record buffer has room, which needs the cycle records stored by all lanes to total at most one every three cycles over the long run, provided the controller keeps the source rules of the interface document:
 
 1. Lanes are enabled together, and their times start together at 0.
 2. When a record of time T is transferred on an enabled lane, every other enabled lane transfers a record with a time of at least T within 4 cycles.
    A lane whose bus is idle is sent records without a bus-clock edge to move its time.
 3. The times of the enabled lanes stay within 2^30 ticks of each other.
 
-A controller that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no record that has matched is lost.
+A controller that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no stored record is lost.
 Software sets lane enables only while all lanes are disabled and drained, which clears every lane's time, and after a memory self-test it enables the lanes again and the controller restarts all of them from a common time.
 
 Supply taps
@@ -558,3 +559,47 @@ Open items
    The mutation check itself passes, with 28 of 30 and 19 of 20 caught.
 3. The scan enable tree is not timed by the mode constraints.
    The test procedure changes ``scan_en`` only with every clock stopped, and ``make check-scan-enable`` holds the tree's longest delay, 10.919 ns at slow, to 20 ns (Test logic, Shift and capture).
+
+Release 1.1
+-----------
+
+Release 1.1 gives each predicate a trigger-only bit (``PRED_CTRL`` bit 1, reset 0), and the ``ID`` register reads version 0x02 in bits 15:8 (0x01 in release 1.0).
+A match of a trigger-only predicate raises its trigger flag at the same latency as before and counts in ``HITS``, but it does not by itself send the cycle record to the match FIFO and the record buffer (Interface, Predicates).
+The front end may therefore set the bit on predicates that it uses only as triggers on frequent bus events, such as a polling loop or a status read.
+Their matches then cost nothing at the record output, and only stored records count against the rate of one record every three cycles (Memory controller).
+With every trigger-only bit 0 the block behaves at its ports and registers as release 1.0, apart from ``ID``.
+The TAP's IDCODE stays ``0x10BC2001``, so software tells the releases apart by ``ID``.
+
+The ports, the pins and their order, the outline and the LEF abstract do not change, so the block takes the same place and connections in the chip.
+The views that follow from the gates and the layout are new: the Liberty timing models, the netlist, the SPEF, the SDC of each mode, the GDS and the scan definition.
+The SDC is written from the same constraints, on the 1.1 layout, and the scan chains keep their ports and gain the 40 trigger-only flops (Test logic, Scan chains), so the scan patterns are generated again from the 1.1 netlist.
+
+The figures in the other sections are those of release 1.0.
+Those of the 1.1 layout (ECO run eco1-8, commit fa9684a) come from its whole sign-off signoff-eco1-2 and the project's own checks on it, run in the work tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup and hold, worst of every mode and corner
+     - +0.1755 ns, +0.0250 ns
+     - +0.1755 ns, +0.0250 ns
+   * - ``clk_core`` insertion at slow (func, shift)
+     - 2.634 ns, 2.740 ns
+     - 2.621 ns, 2.746 ns
+   * - mean ``clk_core`` arrival at the port registers, slow
+     - 2.576 ns
+     - 2.569 ns
+   * - power, full-rate workload, typical
+     - 137.85 mW
+     - 138.3 mW
+   * - scan chains
+     - 2,121 to 2,122 flops
+     - 2,121 to 2,130 flops
+   * - scan-enable tree at slow
+     - 10.919 ns
+     - 11.015 ns
+
+A chip that was timed with the 1.0 models is timed again with those of 1.1, whose input and output arcs move by the few picoseconds that the table shows at the clock root.

@@ -1,12 +1,92 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a trigger-only bit to each predicate (``PRED_CTRL`` bit 1), whose matches raise their flags and count in ``HITS`` but store no record, and ``ID`` reads version 0x02 (Interface, Predicates and Registers).
+It is a functional ECO on release 1.0's final layout: ``eco/rtl.patch`` changes a copy of the frozen RTL, and ``eco/layout.tcl`` edits a copy of 1.0's final database, with the outline, pins, pin order and every placed cell of 1.0 kept where they stand (run record ECO of release 1.1).
+The whole sign-off of the edit of commit fa9684a (run signoff-eco1-2, in the work tree) gave SIGNOFF PASS with 31 checks passed (the lock compared too), with its frozen table and the patch's goals met, and the project's own checks, the view checks, the gate-level benches and the equivalence proof against the patched RTL passed on the same layout.
+The clean checkout of 796824a (release run signoff-8) rebuilt release 1.0 exactly and made the edit, but failed 1.1 on one setup path and on a fault of its own steps, both fixed in the commits after it (run record ECO of release 1.1).
+No clean checkout of the fixed commit was run through ``make signoff`` in this release, so release 1.1 rests on the work tree's runs.
+
+Hand-off views of 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-handoff`` builds the views of 1.1 into ``build/eco1/handoff`` as those of 1.0 are built, and ``make eco1-check-views`` reads them back and holds the LEF's pins to those of 1.0.
+The LEF abstract, pin order and outline are those of 1.0.
+The GDS, netlist, SPEF, SDC, Liberty models and scan definition (``doc/scan_chains_1.1.def``, committed) are new.
+
+Closed in 1.1
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (signoff-eco1-2 and own checks on eco1-8)
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - no change but the 40 new clock sinks and the 18 removed cells listed
+   * - the patch's size (goals)
+     - 601 added, 18 removed, 0 moved, 0 resized; 2074 nets rerouted
+   * - setup and hold, every mode and corner
+     - worst slack +0.176 ns, hold worst +0.025 ns (fast)
+   * - clock insertion, skew and RAM clock pins
+     - 2.746 ns and 0.395 ns (shift, slow), RAM pins 0.058 to 0.529 ns ahead at slow
+   * - clock pin slew at typical
+     - 142 ps of 150
+   * - hold cells
+     - 1.40% of cell area
+   * - scan chains
+     - 16 chains of 2,121 to 2,130 flops, ratio 1.0042
+   * - scan-enable tree
+     - 11.015 ns at slow against 20 ns
+   * - IR drop and current density
+     - 0.53% (VSS), busiest segment 52% of its DC limit at 1.25 times
+   * - DRC, LVS, antennas, TopMetal2
+     - clean, no TopMetal2 shape
+   * - hand-off views read back, LEF pins against 1.0
+     - pass, pins equal (``clk_core``'s antenna figures moved by 0.53 um2)
+   * - gate-level TAP, self-test and scan benches
+     - pass
+   * - equivalence with the patched RTL
+     - equal (sign-off equiv and rtl, and the equivalence tool)
+   * - bench, coverage and mutants on the patched RTL
+     - 12 runs pass, accept 1000 per mille, 100% of lines and branches, 28 of 30 and 20 of 20
+
+Open in 1.1
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - cell density by region at placement (``check-density`` in the pending list)
+     - 1.0's placement, unchanged: 0.716 in the lane 1 address third against 0.70
+     - The edit adds 529 cells to a placed layout and does not place again, so the bar of 1.0's placement stands open as it was.
+   * - surviving mutants 13 and 24
+     - the mutation check passes with 28 of 30 and 20 of 20
+     - as in 1.0 (run record Surviving mutants, Release 1.1)
+
+Candidates for a later timing ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two margins named by the worst paths of 1.0 were left out of this ECO, so that its frozen table and goals measure the functional change alone (run record Worst paths).
+Slice 0's ``B_CLK`` could be fed from higher in the clock tree, for more than its 0.058 ns of advance at slow, and delay cells on the self-test collars' outputs would give the RAMs' 0.266 ns hold time at fast a margin of its own.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``tabouret_bcr`` carries the layout of route-13, rebuilt from a clean checkout of commit d4219c3 by one ``make signoff`` (run signoff-7, 2026-12-25, 96 minutes).
 The sign-off command gave SIGNOFF PASS with 30 checks passed and the outline goal of 8,126,000 to 8,127,000 um2 met by the frozen die of 3,973.92 x 2,044.98 um.
 The run is recorded as Release run signoff-7 in the run records, and its figures equal those of the whole sign-off signoff-6 of the same layout.
+The release run had no locked limits beside its checkout, so its lock check was not applicable.
+The whole sign-off signoff-6, run in the work tree beside them, compared the lock and passed it.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views into ``build/handoff`` from the final layout, and ``make check-views`` reads each one back (Integration notes, Hand-off views).
 
@@ -37,7 +117,7 @@ Hand-off views
 The release builds with ``make`` from its own checkout and the installed tools, and ``make signoff`` rebuilds it and runs every check.
 
 Closed
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +150,7 @@ Closed
      - equal
 
 Open
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
