@@ -115,7 +115,7 @@ eco1-gate: eco1-sources
 
 # scan definition of 1.1, with its committed copy, which sign-off holds to the built one
 eco1-scan-def:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-def NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-def NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR) SCAN_DEF_RENEW=eco1-renew-scan-def
 
 .PHONY: eco1-renew-scan-def
 eco1-renew-scan-def: eco1-scan-def
