@@ -181,7 +181,7 @@ The rows below are the cases that need a change or a test of their own.
      - Predicates 2 and 3 of lane 0 both match every cycle record, 2 stored and 3 trigger-only. Software hands storing to predicate 3 by setting bit 1 of predicate 2 first and then clearing it in predicate 3. The records compared between the two writes match only trigger-only predicates and are dropped (13 to 15 records in three bench runs on the patched RTL, none when the bit of predicate 3 is cleared first).
      - medium
      - None in the patch, which is whole within one write. Interface, Predicate updates: storing is handed from one predicate to another by clearing the trigger-only bit of the new one before setting that of the old one.
-     - the order is a rule for software, stated in the interface and not run; each single write is covered by the rewrite phase of ``test=trigger``
+     - ``test=trigger_handover`` (a phase of ``test=trigger``) hands storing 16 times in mid-traffic in the stated order and fails unless ``MATCHES`` of lane 0 counts every cycle record that ``CYCLES`` counts; with ``+handover_reversed`` it fails (ECO of release 1.1, Bench phase of the hand-over order); each single write is covered by the rewrite phase
    * - E9
      - Synthesis of the patched RTL gives 108,264 cells against 105,788 for release 1.0, because the mapping moves throughout the block, so the change cannot take a new synthesis and must edit 1.0's routed netlist. On the 1.0 layout the worst paths into ``s6_push`` have 1.245 to 3.012 ns of slack at the slow corner and those into ``reg_rdata[1]`` 1.389 to 1.742 ns, which the added gates and their wires must keep.
      - medium

@@ -24,7 +24,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Every transferred record is passed to the model, which predicts the cycle records that reach the record output, the ``trig_flag`` pulses 9 edges after the transfer edge and the lane counters.
  A pulse later than 11 edges fails as well, whatever the run.
  The record output is compared beat by beat in the predicted order, and the counters are read back over AHB when the traffic has stopped.
-@@ -47,6 +47,23 @@
+@@ -47,6 +47,25 @@
       - IR capture, IDCODE after ``trst_n``, after five TMS ones and when selected, every code without a register as a one-bit bypass, SCAN_MODE selected and left (by IR, TMS and ``trst_n``), an AHB write that lands while SCAN_MODE puts the fabric side on ``clk_core``, a scan through Pause-DR, an instruction through Pause-IR, instruction and data scans without a shift, ``BIST_CTRL`` and ``BIST_STATUS`` read paths, ``tdo`` low outside the shift states
     * - ``+test=model``
       - register writes and records from ``tests/cases/model_mixed.*``, with the output compared with the expected file in order, and with the bench's own model
@@ -36,19 +36,21 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +     - all four lanes on both edges at full rate, with a trigger-only predicate that matches every cycle record (at least four matches in three cycles over the lanes, which the run checks) and sparse ordinary matches, then 66,000 records a lane that each complete an in-order bus cycle, which carry ``HITS`` and ``CYCLES`` past 0xFFFF on consecutive counts, and ``FIGURE accept_permille`` over both parts (lowest lane, must be 1000)
 +   * - ``+test=trigger_rewrite``
 +     - ``PRED_CTRL`` of lane 0 predicate 6, which matches every cycle record, written 19 times in mid-traffic, with the trigger-only bit changed while the enable is kept, and with the predicate disabled and enabled again with a new trigger-only bit (see Predicate rewrites)
++   * - ``+test=trigger_handover``
++     - storing handed 16 times in mid-traffic between predicates 2 and 3 of lane 0, which both match every cycle record, in the order that the interface gives (the trigger-only bit of the new one cleared before that of the old one is set): ``MATCHES`` of the lane must have counted every cycle record that ``CYCLES`` counted; ``+handover_reversed`` sets the old one's bit first, against that order, and the run then fails
 +   * - ``+test=trigger_resets``
 +     - ``hresetn`` and ``trst_n`` alone in mid-traffic keep the trigger-only bits, and ``rst_core_n`` alone clears them with every other register, with ``PRED_CTRL`` of every predicate read back after each reset and checked traffic afterwards
 +   * - ``+test=trigger_bist``
 +     - a self-test started in mid-traffic with trigger-only bits set, ``PRED_CTRL`` of every predicate read back after it, and checked traffic once the lanes are enabled again
 +   * - ``+test=trigger``
-+     - the six trigger runs above, in turn
++     - the seven trigger runs above, in turn
 +
 +``+test`` may list runs separated by commas, which follow each other in one simulation, each from a new power-up with the bench's state cleared.
 +The sign-off bench runs ``tap`` and ``model`` in this way, because it allows twelve runs.
  
  ``+seed=N`` changes the stimulus of every run.
  A random start state of the design is the simulator's business; the resets fall just after time 0 so that a netlist sees their edges, and no output is judged before they have acted.
-@@ -163,6 +180,17 @@
+@@ -163,6 +182,17 @@
       - 0
       - 0
  
@@ -206,7 +208,7 @@ diff -ru a/tb/bcr_tb.sv b/tb/bcr_tb.sv
          end
        end
      endtask
-@@ -2994,6 +3042,457 @@
+@@ -2994,6 +3042,522 @@
        file_mode = 0;
      endtask
  
@@ -527,6 +529,71 @@ diff -ru a/tb/bcr_tb.sv b/tb/bcr_tb.sv
 +      check_counters(1'b1);
 +    endtask
 +
++    // Storing handed between predicates 2 and 3 of lane 0, which both match every cycle record, in the order that
++    // the interface gives: the trigger-only bit of the new one cleared before that of the old one is set. Every
++    // cycle record of the lane is then kept, those compared between the two writes included. With
++    // +handover_reversed the old one's bit is set first, against that order, and the run must fail.
++    task test_trigger_handover();
++      knobs_t k = default_knobs();
++      bit reversed = $test$plusargs("handover_reversed");
++      string order = reversed ? "reversed" : "stated";
++      int from = 2;
++      int to = 3;
++      longint between = 0;
++      bit [31:0] cycles_before;
++      bit [31:0] matches_before;
++      bit [31:0] cycles_after;
++      bit [31:0] matches_after;
++      mixed_lanes(1'b1);
++      for (int i = 1; i < LANES; i++) set_predicate(i, 1, marker_predicate());
++      set_predicate(0, 2, match_all());
++      set_predicate(0, 3, trigger_only_of(match_all()));
++      check_pred_ctrl("before the hand-overs");
++      k.address_permille = 250;
++      k.beat_permille = 550;
++      k.both_permille = 200;
++      k.match_permille = 100;
++      set_knobs(k);
++      gap_min = 1;
++      gap_max = 20;
++      ready_mode = 1;
++      reg_read(lane_reg(0, REG_CYCLES), cycles_before);
++      reg_read(lane_reg(0, REG_MATCHES), matches_before);
++      start_lanes(4'hF);
++      gen_steps(2400, 4'hF, 1'b1);
++      core_cycles(40);
++      for (int n = 0; n < 16; n++) begin
++        longint made_before;
++        core_cycles(20 + below(20));
++        made_before = longint'(model[0].cycles);
++        if (reversed) begin
++          reg_write(pred_reg(0, from, REG_PRED_CTRL), 32'h3);
++          reg_write(pred_reg(0, to, REG_PRED_CTRL), 32'h1);
++        end else begin
++          reg_write(pred_reg(0, to, REG_PRED_CTRL), 32'h1);
++          reg_write(pred_reg(0, from, REG_PRED_CTRL), 32'h3);
++        end
++        between += longint'(model[0].cycles) - made_before;
++        from = 5 - from;
++        to = 5 - to;
++      end
++      if (step_q.size() == 0) fail("stimulus: the traffic ended before the last hand-over");
++      settle();
++      check_pred_ctrl("after the hand-overs");
++      reg_read(lane_reg(0, REG_CYCLES), cycles_after);
++      reg_read(lane_reg(0, REG_MATCHES), matches_after);
++      note($sformatf("16 hand-overs in the %s order, %0d cycle records of lane 0 during their writes, %0d cycle records and %0d kept in all",
++                     order, between, cycles_after - cycles_before,
++                     matches_after - matches_before));
++      if (matches_after - matches_before != cycles_after - cycles_before) begin
++        fail($sformatf("lane 0 kept %0d of %0d cycle records across the hand-overs", matches_after - matches_before,
++                       cycles_after - cycles_before));
++      end
++      if (between < 32) fail($sformatf("stimulus: %0d cycle records of lane 0 during the writes of the hand-overs", between));
++      check_counters(1'b1);
++      flush();
++    endtask
++
 +    // hresetn and trst_n keep the trigger-only bits, and rst_core_n clears them with every other register
 +    task trigger_setup();
 +      knobs_t k = default_knobs();
@@ -664,7 +731,7 @@ diff -ru a/tb/bcr_tb.sv b/tb/bcr_tb.sv
    endclass
  
    bench runner;
-@@ -3039,29 +3538,65 @@
+@@ -3039,29 +3603,67 @@
      void'($value$plusargs("max_errors=%d", max_errors));
      rng_seed(seed);
      clear_faults();
@@ -687,6 +754,7 @@ diff -ru a/tb/bcr_tb.sv b/tb/bcr_tb.sv
 +            runs.push_back("trigger_both");
 +            runs.push_back("trigger_rate");
 +            runs.push_back("trigger_rewrite");
++            runs.push_back("trigger_handover");
 +            runs.push_back("trigger_resets");
 +            runs.push_back("trigger_bist");
 +          end else begin
@@ -742,6 +810,7 @@ diff -ru a/tb/bcr_tb.sv b/tb/bcr_tb.sv
 +        "trigger_both": runner.test_trigger_both();
 +        "trigger_rate": runner.test_trigger_rate();
 +        "trigger_rewrite": runner.test_trigger_rewrite();
++        "trigger_handover": runner.test_trigger_handover();
 +        "trigger_resets": runner.test_trigger_resets();
 +        "trigger_bist": runner.test_trigger_bist();
 +        default: fail($sformatf("no run named %s", test_name));

@@ -158,11 +158,36 @@ Before and after
      - 0.524%
      - 0.526%
 
+Bench phase of the hand-over order
+----------------------------------
+
+Review row E8 found that storing, handed from one predicate to another in the wrong order, drops the records compared between the two writes.
+The interface gives the order, and ``test=trigger_handover``, the seventh phase of ``test=trigger``, runs it: predicates 2 and 3 of lane 0 both match every cycle record, and storing is handed between them 16 times in mid-traffic, each time by clearing the trigger-only bit of the new one before setting that of the old one.
+The phase fails unless ``MATCHES`` of lane 0 has counted every cycle record that ``CYCLES`` counted, beside the bench's record-by-record comparison.
+``+handover_reversed`` sets the old one's bit first, and the phase must then fail.
+
+These runs were made on the patched RTL of commit 6cc7c74 with the new ``eco/tb.patch``, in Verilator, on the bench that sign-off builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seeds
+     - Result
+   * - ``+test=trigger_handover``
+     - 1 to 5
+     - pass; 2,008 to 2,045 cycle records of lane 0, every one kept, 397 to 416 of them compared during the writes of a hand-over
+   * - ``+test=trigger_handover +handover_reversed +max_errors=100000``
+     - 1 to 3
+     - fail as it must: lane 0 kept 1,748 of 2,021, 1,729 of 2,008 and 1,744 of 2,026 cycle records; the record comparison and ``MATCHES`` against the model fail as well
+   * - ``+test=trigger``
+     - 1
+     - pass, seven phases in 3.7 s
+
 Failed or unchecked on the way
 ------------------------------
 
 - signoff-8, the clean checkout of 796824a, did not sign off 1.1: its setup miss and the step fault above were fixed afterwards, and no clean checkout of the fixed commit was run through ``make signoff`` in this session.
   The sign-off and checks of eco1-8 ran in the work tree, where ``make`` rebuilt release 1.0 from the same commits and the edit reproduced its DEF exactly when run twice (eco1-7, in the work tree and in signoff-8).
-- The hand-over of storing from one predicate to another (review row E8) is a rule for software and is not run by the bench.
 - Placement density is not measured for 1.1, whose edit places 601 cells into 1.0's placement without placing again.
 - CI runs the 1.1 bench, mutants and coverage, but not the 1.1 layout stage.
