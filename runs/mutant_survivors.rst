@@ -32,6 +32,7 @@ Release 1.1
 The mutation check of the 1.1 configuration ran on the patched RTL with the 1.1 bench (sign-off run signoff-eco1-1, and ``--only lock,design,bench,mutants,coverage`` beside it).
 It caught 28 of 30 mutants in all modules and 20 of 20 in control logic, with 3 of each proved equivalent, and coverage was 100% of lines (1,065) and branches (444).
 Mutant 31, a ``PRED_CTRL`` read line that sets bit 1 in every read, was drawn in the new logic and caught by the trigger run.
+With the hand-over phase added to the trigger run (commit 1f82f6a, ``--only lock,design,bench,mutants,coverage`` in the work tree), the same draw gave the same outcome: 28 of 30 and 20 of 20 caught, the same survivors and the same coverage, in 929 s for the mutants.
 
 .. list-table::
    :header-rows: 1
