@@ -143,7 +143,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
 
-.PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-early ci-equiv signoff
+.PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-eco1-layout ci-early ci-equiv signoff
 all: handoff eco1-handoff
 
 # The benches run beside the flow, each on half the machine.
@@ -174,6 +174,11 @@ ci-eco1: eco1-sources
 ci-flow: route
 	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
 	$(PYTHON) scripts/check_floorplan.py $(ROUTE_DIR) --final
+	$(MAKE) ci-eco1-layout
+
+# release 1.1: the edit on the final layout of 1.0, held to the same routing bars
+ci-eco1-layout: eco1-layout
+	$(PYTHON) scripts/check_route.py $(ECO1_FINAL_DIR) --log layout.log
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early

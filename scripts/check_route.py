@@ -19,7 +19,8 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", help="a routed stage's folder, with route.log, drc.rpt and summary.tsv")
+    parser.add_argument("stage", help="a routed stage's folder, with its log, drc.rpt and summary.tsv")
+    parser.add_argument("--log", default="route.log", help="the stage's router log, in its folder")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     stage = Path(args.stage)
@@ -27,7 +28,7 @@ def main():
     misses = []
     try:
         keys = pending_keys(args.pending) if Path(args.pending).exists() else set()
-        log = (stage / "route.log").read_text()
+        log = (stage / args.log).read_text()
         drc = (stage / "drc.rpt").read_text()
         summary = (stage / "summary.tsv").read_text().splitlines()
     except OSError as error:

@@ -8,7 +8,7 @@ RAM_MASTERS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 CASES_DIR := tests/cases
 CASES_OUT = $(BUILD_DIR)/cases
 CASES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RAM_MASTERS="$(RAM_MASTERS)" PDK_ROOT=$(PDK_ROOT)
-CASES_FAIL := hold_over scan_unbalanced scan_lockup scan_plain topmetal2_over route_miss pins_moved
+CASES_FAIL := hold_over scan_unbalanced scan_lockup scan_plain topmetal2_over route_miss route_log_missing pins_moved
 CASES_PASS := scan_pass topmetal2_pass route_listed pins_same
 CASES := $(CASES_FAIL) $(CASES_PASS)
 .PHONY: check-cases-scripts $(addprefix case-,$(CASES))
@@ -36,6 +36,7 @@ case-pins_moved case-pins_same: CASE_RUN = $(PYTHON) eco/same_pins.py $(CASES_DI
     $(CASES_DIR)/$(if $(filter case-pins_same,$@),pins_release,pins_moved).lef
 case-route_miss case-route_listed: CASE_RUN = $(PYTHON) scripts/check_route.py $(CASES_DIR)/route_miss \
     --pending $(CASES_DIR)/$*.pending
+case-route_log_missing: CASE_RUN = $(PYTHON) scripts/check_route.py $(CASES_DIR)/route_miss --log layout.log
 
 $(addprefix case-,$(CASES_FAIL)): CASE_STATUS = 1
 $(addprefix case-,$(CASES_PASS)): CASE_STATUS = 0

@@ -47,7 +47,7 @@ The RTL is frozen (`runs/rtl_freeze.rst`), and the outline with it: die 3,973.92
 
 ## Use
 
-- `make ci` is the test command: the Python model tests, the own checks on their small bad and good cases (`make ci-cases`), the sign-off bench with mutants and coverage of release 1.0 and, on the patched copy, of release 1.1 with its model tests, the flow through detailed routing with its bars (`scripts/check_route.py`, `scripts/check_floorplan.py`), the early constraint run on the placed layout, and equivalence of the routed netlist with the RTL. The 1.1 layout stage is not in CI.
+- `make ci` is the test command: the Python model tests, the own checks on their small bad and good cases (`make ci-cases`), the sign-off bench with mutants and coverage of release 1.0 and, on the patched copy, of release 1.1 with its model tests, the flow through detailed routing with its bars (`scripts/check_route.py`, `scripts/check_floorplan.py`), the 1.1 edit on 1.0's final layout held to the same routing bars, the early constraint run on the placed layout, and equivalence of the routed netlist with the RTL.
 - `make` builds the routed layout of 1.0 and the edited layout of 1.1 with the hand-off views of each (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/` and `build/eco1/`. Release 1.1 is made from release 1.0 by the patches and the layout edit in `eco/` (`eco/eco.mk`), which leave the 1.0 sources and scripts as they are.
 - `make signoff` rebuilds both and runs the whole sign-off of each (`signoff/tabouret_bcr.toml`, `signoff/tabouret_bcr_eco1.toml`), then each of the project's own checks (`make checks`, `make eco1-checks`), the checks of the hand-off views (`make check-views`, `make eco1-check-views`), the gate-level benches (`make gate`, `make eco1-gate`) and equivalence (`make equiv`, `make eco1-equiv`, the latter against the patched RTL). Every step runs to its end, and the target fails naming each step that failed; an own check listed in `signoff/pending` is reported as open.
 - `make renew-pin-order`, `make renew-scan-def` and `make eco1-renew-scan-def` renew the committed pin order and the scan definitions of 1.0 and 1.1, which sign-off otherwise holds to the built ones. `make picture` draws `doc/layout.png` from the final layout.
