@@ -6,9 +6,9 @@ Release 1.1
 
 Release 1.1 adds a trigger-only bit to each predicate (``PRED_CTRL`` bit 1), whose matches raise their flags and count in ``HITS`` but store no record, and ``ID`` reads version 0x02 (Interface, Predicates and Registers).
 It is a functional ECO on release 1.0's final layout: ``eco/rtl.patch`` changes a copy of the frozen RTL, and ``eco/layout.tcl`` edits a copy of 1.0's final database, with the outline, pins, pin order and every placed cell of 1.0 kept where they stand (run record ECO of release 1.1).
-The whole sign-off of the edit of commit fa9684a (run signoff-eco1-2, in the work tree) gave SIGNOFF PASS with 31 checks passed (the lock compared too), with its frozen table and the patch's goals met, and the project's own checks, the view checks, the gate-level benches and the equivalence proof against the patched RTL passed on the same layout.
-The clean checkout of 796824a (release run signoff-8) rebuilt release 1.0 exactly and made the edit, but failed 1.1 on one setup path and on a fault of its own steps, both fixed in the commits after it (run record ECO of release 1.1).
-No clean checkout of the fixed commit was run through ``make signoff`` in this release, so release 1.1 rests on the work tree's runs.
+One ``make signoff`` on a clean checkout of commit f2f4b14, beside the locked limits (release run signoff-10, 2026-12-25), rebuilt release 1.0 exactly, made the edit, and gave SIGNOFF PASS for 1.1 with 31 checks passed (the lock compared too), with its frozen table and the patch's goals met; every 1.1 step after it passed: the project's own checks, the view checks, the gate-level benches and the equivalence proof against the patched RTL (run record ECO of release 1.1, Release runs signoff-9 and signoff-10).
+The same run gave SIGNOFF PASS for 1.0 with 30 checks, and its figures for both releases equal those of the earlier runs (signoff-7, and the work-tree sign-off signoff-eco1-2 of the same edit).
+The clean checkout of 796824a (signoff-8) had failed 1.1 on one setup path and on a fault of its own steps, both fixed in the commits after it.
 
 Hand-off views of 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -24,7 +24,7 @@ Closed in 1.1
    :header-rows: 1
 
    * - Item
-     - Figure (signoff-eco1-2 and own checks on eco1-8)
+     - Figure (signoff-10, equal to signoff-eco1-2)
    * - frozen: ports, pins, pin order, outline, placement, clock tree
      - no change but the 40 new clock sinks and the 18 removed cells listed
    * - the patch's size (goals)
@@ -65,7 +65,7 @@ Open in 1.1
      - Cause
    * - cell density by region at placement (``check-density`` in the pending list)
      - 1.0's placement, unchanged: 0.716 in the lane 1 address third against 0.70
-     - The edit adds 529 cells to a placed layout and does not place again, so the bar of 1.0's placement stands open as it was.
+     - The edit adds 601 cells to a placed layout and does not place again, so the bar of 1.0's placement stands open as it was.
    * - surviving mutants 13 and 24
      - the mutation check passes with 28 of 30 and 20 of 20
      - as in 1.0 (run record Surviving mutants, Release 1.1)
@@ -84,6 +84,7 @@ The sign-off command gave SIGNOFF PASS with 30 checks passed and the outline goa
 The run is recorded as Release run signoff-7 in the run records, and its figures equal those of the whole sign-off signoff-6 of the same layout.
 The release run had no locked limits beside its checkout, so its lock check was not applicable.
 The whole sign-off signoff-6, run in the work tree beside them, compared the lock and passed it.
+The release run of 1.1, signoff-10, a clean checkout of f2f4b14 beside the locked limits, rebuilt route-13 byte for byte and gave SIGNOFF PASS with 30 checks, the lock compared and passed.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -112,6 +112,37 @@ The edit of commit fa9684a (eco1-8) was signed off in the work tree with ``--rec
 
 The project's own checks ran on the same layout in the work tree: clock insertion 2.746 ns and skew 0.395 ns (shift, slow), RAM pins 0.058 to 0.529 ns ahead at slow and 60 of 72 in the aim; scan-enable tree 11.015 ns at slow; hold cells 1.40%; 16 chains of 2,121 to 2,130 flops; floorplan and TopMetal2 pass; power 137.3 mW for the workload against 125.3 mW for the self-test, busiest segment 52% of its DC limit at 1.25 times; the view checks pass with the LEF's pins equal to 1.0's and the models within 2.3 ps of the flat block at fast; the gate-level TAP, self-test and scan benches pass with the cut chain found; and the equivalence tool proved the netlist equal to the patched RTL.
 
+Release runs signoff-9 and signoff-10
+-------------------------------------
+
+signoff-9 cloned commit 1f82f6a into an empty folder and ran ``make signoff SIGNOFF_FLAGS=--record`` with ``HOME`` unset.
+The flow rebuilt both layouts from synthesis: 1.0's final DEF equals that of route-13 and signoff-8 byte for byte, and the 1.1 edit gave the DEF of eco1-8 byte for byte.
+1.0's sign-off then passed 28 checks and stopped on LVS with ``magic exited with -11``: the layout-versus-schematic step runs magic, which crashes as it starts when ``HOME`` is unset (exit 139 with no layout at all) and runs with ``HOME`` set to an empty folder.
+The run was stopped in the 1.1 steps and is not counted; ``make signoff`` needs ``HOME`` set, as the README says.
+
+signoff-10 cloned commit f2f4b14 (1f82f6a with one line of the mutant record) into an empty folder beside the locked limits, so that the sign-off compared the lock, and ran ``make signoff SIGNOFF_FLAGS=--record`` once with ``HOME`` set to an empty folder, from synthesis to the last step of both releases.
+The final DEFs of 1.0 and 1.1 equal those of signoff-9 byte for byte, and the record left ``runs/signoff.csv`` unchanged: every figure that it wrote equals the rows already recorded for route-13 and for eco1-8 (signoff-eco1-2).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  slack        78 of 78 items passed
+   SIGNOFF PASS tabouret_bcr: 30 passed; not applicable: frozen, levels, faults, record
+
+   PASS  lock         1 of 1 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        78 of 78 items passed
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS tabouret_bcr_eco1: 31 passed; not applicable: levels, faults, record
+
+Both releases give setup +0.1755 ns and hold +0.0250 ns; 1.1 gives 138.27 mW, 13.969 m of wire and 3,293,454 um2 of cells, as in signoff-eco1-2.
+Every own check of 1.0 passed but ``check-density`` (0.702, 0.716 and 0.711 in three lane thirds, open in the pending list), and the view checks, gate-level benches and equivalence proof of 1.0 passed.
+Every step of 1.1 passed, with the figures of eco1-8: clock insertion 2.746 ns and skew 0.395 ns (shift, slow), RAM pins 0.058 to 0.529 ns ahead at slow with 60 of 72 in the aim, scan-enable tree 11.015 ns and slew 1.744 ns of 2.507 at slow, hold cells 1.40%, 16 chains of 2,121 to 2,130 flops (ratio 1.0042), power 137.3 mW for the workload with the busiest segment at 52% of its DC limit at 1.25 times, TopMetal2 clean, the view checks with the LEF's pins equal to 1.0's, the gate-level benches, and the equivalence proof against the patched RTL.
+The sign-off of 1.0 took 4,393 s and that of 1.1 3,701 s; the whole run took 15,848 s (264 minutes), the last 37 of them beside a CI run of commit 502ea61 (which passed in 34 minutes), and exited with 0.
+
 Before and after
 ----------------
 
@@ -187,7 +218,7 @@ These runs were made on the patched RTL of commit 6cc7c74 with the new ``eco/tb.
 Failed or unchecked on the way
 ------------------------------
 
-- signoff-8, the clean checkout of 796824a, did not sign off 1.1: its setup miss and the step fault above were fixed afterwards, and no clean checkout of the fixed commit was run through ``make signoff`` in this session.
-  The sign-off and checks of eco1-8 ran in the work tree, where ``make`` rebuilt release 1.0 from the same commits and the edit reproduced its DEF exactly when run twice (eco1-7, in the work tree and in signoff-8).
+- signoff-8, the clean checkout of 796824a, did not sign off 1.1: its setup miss and the step fault above were fixed afterwards, and signoff-10 signed off the fixed commit from a clean checkout.
+- signoff-9 failed 1.0's LVS because ``HOME`` was unset in its shell (above); it was stopped and is not counted.
 - Placement density is not measured for 1.1, whose edit places 601 cells into 1.0's placement without placing again.
-- CI runs the 1.1 bench, mutants and coverage, but not the 1.1 layout stage.
+- CI runs the 1.1 bench, mutants and coverage and, from commit 502ea61, the 1.1 layout stage held to the routing bars; the 1.1 view checks, gate-level benches, equivalence and sign-off run only under ``make signoff``.

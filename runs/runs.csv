@@ -33,8 +33,10 @@ eco1-2,2026-12-25,after 333883b,ECO edit routed,-0.275,-0.665,0.041,0,0,3290897,
 eco1-3,2026-12-25,after 333883b,ECO edit routed,-0.131,-0.131,0.041,0,0,3291383,new loads on 1.0's nets behind tap buffers; one 500 um push wire left unbuffered; not kept
 eco1-4,2026-12-25,after 333883b,ECO edit routed,0.174,0,0.041,0,0,,new nets repaired to 0.8 ns edges with 0.15 ns setup margin; new flops on their twins' clock leaves broke the fanout limit (12 of 8); antenna repair moved 322 nets of 1.0; not kept
 eco1-5,2026-12-25,after 333883b,ECO edit routed,0.174,0,-0.178,0,0,3291616,new flops on the nearest clock leaf with room; one such leaf fed clock gates and moved the clocks behind them; not kept
-eco1-6,2026-12-25,25592cd,ECO edit routed,0.174,0,0.041,0,0,3291888,leaves of flops alone with room; hold repair of new paths; antenna repair leaves 1.0's nets; 499 cells added; SIGNOFF FAIL at typical clock pin slew (335 ps of 150) on the leaves given long branches to the new flops, record row missing; not kept
+eco1-6,2026-12-25,25592cd,ECO edit routed,0.174,0,0.041,0,0,3291888,leaves of flops alone with room; hold repair of new paths; antenna repair leaves 1.0's nets; 499 cells added; SIGNOFF FAIL at typical clock pin slew (335 ps of 150) on the leaves given long branches to the new flops; record row missing; not kept
 signoff-eco1-1,2026-12-25,25592cd,sign-off of eco1-6 in the work tree,0.1755,,0.0250,0,0,3291888,SIGNOFF FAIL: 29 passed; clocks (typical clock pin slew 335 ps of 150 at 97 pins) and record (no row yet) failed; frozen and goals passed
 eco1-7,2026-12-25,see run record,ECO edit routed,0.174,0,0.041,0,0,3292639,each new flop beside a flop of the leaf nearest its twin and stitched ahead of it; 529 cells added; new flops' clock pins 20 to 42 ps at typical (OpenSTA); kept
 signoff-8,2026-12-25,796824a,make signoff from a clean checkout (both releases),0.1755,,0.0250,0,0,3284873,1.0: route-13 rebuilt exactly; SIGNOFF PASS (29 passed); own checks pass but check-density (open); 1.1 (eco1-7): SIGNOFF FAIL on setup -0.143 ns (lane 2 push) and a step-quoting fault that failed eco1-check-power; 11307 s
 eco1-8,2026-12-25,fa9684a,ECO edit routed,0.174,0,0.041,0,0,3293454,new nets repaired to 0.5 ns edges and 0.5 ns setup margin; changed endpoints +0.763 ns setup and +0.267 ns hold; 601 cells added; kept
+signoff-9,2026-12-25,1f82f6a,make signoff from a clean checkout (both releases),0.1755,,0.0250,0,0,3284873,HOME unset: both layouts rebuilt byte for byte (1.0 as route-13; 1.1 as eco1-8); 1.0 sign-off 28 passed and LVS ERROR (magic exited with -11: it crashes when HOME is unset); stopped in the 1.1 steps; not counted
+signoff-10,2026-12-25,f2f4b14,make signoff from a clean checkout beside the locked limits (both releases),0.1755,,0.0250,0,0,3293454,HOME set to an empty folder; DEFs as signoff-9; 1.0 SIGNOFF PASS (30 passed; lock compared); 1.1 SIGNOFF PASS (31 passed; lock compared; frozen and goals met); every own check view check gate bench and equivalence of both passes but check-density of 1.0 (open); record rows unchanged; 15848 s; exit 0
