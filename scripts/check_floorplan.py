@@ -256,7 +256,8 @@ def trace_chains(layout, chains):
         if net is None:
             faults.append(f"chain {chain} does not reach scan_out[{chain}]")
         lengths[chain] = length
-    flops = {name for name, c in components.items() if c[0].startswith(SCAN_FLOP)}
+    # spare flops stay off the chains, and the scan check holds them there
+    flops = {name for name, c in components.items() if c[0].startswith(SCAN_FLOP) and not name.startswith("spare_")}
     left = flops - seen
     if left:
         faults.append(f"{len(left)} scan flops are on no chain, such as {sorted(left)[0]}")

@@ -9,7 +9,7 @@ from check_floorplan import lef_macros, read, section
 SHARE_MAX = 0.02
 
 # Hold repair names its cells hold<N>, and synthesis bars the delay cells, so every delay cell in a layout was put
-# there for hold.
+# there for hold, except the spare cells of release 1.2.
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)")
@@ -31,6 +31,7 @@ def main():
     cells = 0
     area = 0.0
     hold = {}
+    spares = 0
     unknown = set()
     for entry in section(read(args.def_file), "COMPONENTS").split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
@@ -47,6 +48,9 @@ def main():
         size = macros[master]["width"] * macros[master]["height"]
         cells += 1
         area += size
+        if name.startswith("spare_"):
+            spares += 1
+            continue
         if HOLD_NAME.match(name) or HOLD_MASTER.match(master) or name in recorded:
             hold[name] = size
     if unknown:
@@ -61,6 +65,8 @@ def main():
     share = hold_area / area
     print(f"hold cells: {len(hold)}, {hold_area:.1f} um2 of {area:.1f} um2 in {cells} cells, "
           f"{100 * share:.2f}% (limit {100 * SHARE_MAX:.0f}%)")
+    if spares:
+        print(f"spare cells: {spares}, counted in the cell area and not as hold cells")
     if share >= SHARE_MAX:
         print("FAIL hold cells take 2% or more of the cell area")
         sys.exit(1)

@@ -9,9 +9,10 @@ CHAINS = 16
 RATIO_MAX = 1.02
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_\d+$")
 FLOP = re.compile(r"^sg13g2_s?df\w*_\d+$")
-# the TAP controller's plain flops on tck are the only flops off the chains
+# the TAP controller's plain flops on tck and the spare flops are the only flops off the chains
 TAP_PREFIX = "u_tap."
 TAP_FLOPS = 49
+SPARE = re.compile(r"^spare_")
 LOCKUP = re.compile(r"^sg13g2_dllrq_\d+$")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
@@ -152,7 +153,14 @@ def main():
     flops = {name for name, master in layout.masters.items() if SCAN_FLOP.match(master)}
     if len(on_chain) != len(set(on_chain)):
         failures.append("an element is on more than one chain")
-    left = flops - set(on_chain)
+
+    # spare flops stay off the chains
+    spares = {name for name in flops if SPARE.match(name)}
+    for chain, order in enumerate(chains):
+        for inst in order:
+            if inst in spares:
+                failures.append(f"spare flop {inst} is on chain {chain}")
+    left = flops - set(on_chain) - spares
     if left:
         failures.append(f"{len(left)} scan flops are on no chain, such as {sorted(left)[0]}")
     plain = {name for name, master in layout.masters.items() if FLOP.match(master) and not SCAN_FLOP.match(master)}
@@ -162,7 +170,8 @@ def main():
     tap = len(plain) - len(outside)
     if tap != TAP_FLOPS:
         failures.append(f"the TAP controller has {tap} flops without scan, where {TAP_FLOPS} are planned")
-    print(f"{len(flops)} scan flops on the chains, {tap} TAP flops off them")
+    print(f"{len(flops - spares)} scan flops on the chains, {tap} TAP flops off them")
+    print(f"{len(spares - set(on_chain))} spare flops off the chains")
     enable = [inst for inst in on_chain if inst in flops
               and not layout.reaches_port(layout.pin_net.get((inst, "SCE")), "scan_en")]
     if enable:

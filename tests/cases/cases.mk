@@ -3,13 +3,18 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RAM_MASTERS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 CASES_DIR := tests/cases
 CASES_OUT = $(BUILD_DIR)/cases
-CASES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RAM_MASTERS="$(RAM_MASTERS)" PDK_ROOT=$(PDK_ROOT)
-CASES_FAIL := hold_over scan_unbalanced scan_lockup scan_plain topmetal2_over route_miss route_log_missing pins_moved
-CASES_PASS := scan_pass topmetal2_pass route_listed pins_same
+CASES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RAM_MASTERS="$(RAM_MASTERS)" PDK_ROOT=$(PDK_ROOT)
+SCAN_CASES := scan_pass scan_unbalanced scan_lockup scan_plain scan_spare scan_spare_chained scan_spare_other
+SPARES_CASES := spares_pass spares_far spares_mix spares_tie spares_mark spares_name spares_spread spares_area
+CASES_FAIL := hold_over scan_unbalanced scan_lockup scan_plain scan_spare_chained scan_spare_other topmetal2_over \
+    route_miss route_log_missing pins_moved spares_far spares_mix spares_tie spares_mark spares_name spares_spread \
+    spares_area spares_region spares_marks_missing
+CASES_PASS := scan_pass scan_spare topmetal2_pass route_listed pins_same spares_pass
 CASES := $(CASES_FAIL) $(CASES_PASS)
 .PHONY: check-cases-scripts $(addprefix case-,$(CASES))
 
@@ -25,10 +30,22 @@ $(CASES_OUT)/topmetal2_%.gds: $(CASES_DIR)/gen_topmetal2.py
 	@mkdir -p $(@D)
 	$(PYTHON) $< $* $@
 
+$(CASES_OUT)/spares_%.def $(CASES_OUT)/spares_%.marks: $(CASES_DIR)/gen_spares.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $* $(CASES_OUT)/spares_$*.def $(CASES_OUT)/spares_$*.marks
+
 # command of each case
 case-hold_over: CASE_RUN = $(PYTHON) scripts/check_hold.py $(CASES_DIR)/hold_over/tabouret_bcr.def
-case-scan_pass case-scan_unbalanced case-scan_lockup case-scan_plain: case-scan_%: $(CASES_OUT)/scan_%.def
-case-scan_pass case-scan_unbalanced case-scan_lockup case-scan_plain: CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/$*.def
+$(addprefix case-,$(SCAN_CASES)): case-scan_%: $(CASES_OUT)/scan_%.def
+$(addprefix case-,$(SCAN_CASES)): CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/$*.def
+$(addprefix case-,$(SPARES_CASES)): case-spares_%: $(CASES_OUT)/spares_%.def $(CASES_OUT)/spares_%.marks
+$(addprefix case-,$(SPARES_CASES)): CASE_RUN = $(PYTHON) scripts/check_spares.py $(CASES_OUT)/$*.def \
+    --marks $(CASES_OUT)/$*.marks --regions lane0_addr,merge,output --map $(CASES_OUT)/$*.map.tsv
+case-spares_region case-spares_marks_missing: $(CASES_OUT)/spares_pass.def $(CASES_OUT)/spares_pass.marks
+case-spares_region: CASE_RUN = $(PYTHON) scripts/check_spares.py $(CASES_OUT)/spares_pass.def \
+    --marks $(CASES_OUT)/spares_pass.marks --regions lane0_addr,merge,output,tap
+case-spares_marks_missing: CASE_RUN = $(PYTHON) scripts/check_spares.py $(CASES_OUT)/spares_pass.def \
+    --marks $(CASES_DIR)/spares_marks_missing.marks --regions lane0_addr,merge,output
 case-topmetal2_over case-topmetal2_pass: case-topmetal2_%: $(CASES_OUT)/topmetal2_%.gds
 case-topmetal2_over case-topmetal2_pass: CASE_RUN = $(PYTHON) scripts/check_topmetal2.py $(CASES_OUT)/$*.gds \
     --top tabouret_bcr --allow-shapes

@@ -7,11 +7,18 @@ SCAN_FLOP = "sg13g2_sdfrbpq_1"
 
 # chain 3 is the long one, and chain 0 turns from clk_core to tck half-way
 LONG_CHAIN = 3
-LONG_LENGTH = {"pass": 51, "unbalanced": 52, "lockup": 51, "plain": 51}
+LONG_LENGTH = {"pass": 51, "unbalanced": 52, "lockup": 51, "plain": 51, "spare": 51, "spare_chained": 51,
+               "spare_other": 51}
 TAP_FLOPS = 49
 PLAIN_FLOP = "sg13g2_dfrbpq_1"
 CROSSING_CHAIN = 0
 CROSSING_AT = LENGTH // 2
+
+# spare flops with every input on a tie cell of their cluster, and one stitched into chain 5 in the chained case
+SPARE_CLUSTERS = ["merge_0", "tap_0", "lane2_fifo_1"]
+SPARE_PINS = ["D", "SCD", "SCE", "CLK", "RESET_B"]
+CHAINED_SPARE = "spare_merge_0_flop1"
+CHAINED_AT = (5, 20)
 
 
 class Netlist:
@@ -69,6 +76,14 @@ def build(case):
                 net = "hold1_x"
                 netlist.connect(net, "hold1", "X")
 
+            if case == "spare_chained" and (chain, index) == CHAINED_AT:
+                netlist.add(CHAINED_SPARE, SCAN_FLOP)
+                netlist.connect(net, CHAINED_SPARE, "SCD")
+                netlist.connect(clock, CHAINED_SPARE, "CLK")
+                netlist.connect("scan_en_buf", CHAINED_SPARE, "SCE")
+                net = f"{CHAINED_SPARE}_q"
+                netlist.connect(net, CHAINED_SPARE, "Q")
+
             netlist.add(flop, SCAN_FLOP)
             netlist.connect(net, flop, "SCD")
             netlist.connect(clock, flop, "CLK")
@@ -84,6 +99,23 @@ def build(case):
     for flop in plain:
         netlist.add(flop, PLAIN_FLOP)
         netlist.connect("tck", flop, "CLK")
+
+    if case.startswith("spare"):
+        for cluster in SPARE_CLUSTERS:
+            for index in range(2):
+                tie, flop = f"spare_{cluster}_tielo{index}", f"spare_{cluster}_flop{index}"
+                netlist.add(tie, "sg13g2_tielo")
+                netlist.connect(f"spare_{cluster}_lo{index}", tie, "L_LO")
+                if flop == CHAINED_SPARE and case == "spare_chained":
+                    netlist.connect(f"spare_{cluster}_lo{index}", flop, "D")
+                    netlist.connect(f"spare_{cluster}_lo{index}", flop, "RESET_B")
+                    continue
+                netlist.add(flop, SCAN_FLOP)
+                for pin in SPARE_PINS:
+                    netlist.connect(f"spare_{cluster}_lo{index}", flop, pin)
+    if case == "spare_other":
+        netlist.add("u_lane2.u_fifo.head[3]", SCAN_FLOP)
+        netlist.connect("clk_core_buf", "u_lane2.u_fifo.head[3]", "CLK")
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN scan_{case} ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 400000 200000 ) ;"]
