@@ -131,10 +131,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $table
 
-# every scan flop of the layout must be on exactly one chain
+# every scan flop of the layout but the spares must be on exactly one chain
 set placed 0
 foreach inst [$block getInsts] {
-    if {[string match ${scan_family}_* [[$inst getMaster] getName]]} {
+    if {[string match ${scan_family}_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr placed
     }
 }
