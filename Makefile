@@ -143,8 +143,9 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
 
-.PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-eco1-layout ci-early ci-equiv signoff
-all: handoff eco1-handoff
+.PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-eco1-layout ci-eco2-layout ci-early ci-equiv \
+    signoff
+all: handoff eco1-handoff eco2-handoff
 
 # The benches run beside the flow, each on half the machine.
 ci: ci-model ci-cases
@@ -175,10 +176,16 @@ ci-flow: route
 	$(PYTHON) scripts/check_route.py $(ROUTE_DIR)
 	$(PYTHON) scripts/check_floorplan.py $(ROUTE_DIR) --final
 	$(MAKE) ci-eco1-layout
+	$(MAKE) ci-eco2-layout
 
 # release 1.1: the edit on the final layout of 1.0, held to the same routing bars
 ci-eco1-layout: eco1-layout
 	$(PYTHON) scripts/check_route.py $(ECO1_FINAL_DIR) --log layout.log
+
+# release 1.2: the spares on the final layout of 1.1, held to the routing bars and the provision's
+ci-eco2-layout: eco2-layout
+	$(PYTHON) scripts/check_route.py $(ECO2_FINAL_DIR) --log layout.log
+	$(PYTHON) scripts/check_spares.py $(ECO2_FINAL_DIR)/$(TOP).def --marks $(ECO2_FINAL_DIR)/do_not_touch.txt
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-early
@@ -186,24 +193,84 @@ ci-early: place
 ci-equiv: route
 	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
 
-# The whole sign-off on a layout rebuilt from the checkout, then the project's own checks, the checks of the
-# hand-off views, the gate-level benches and equivalence. Every step runs to its end. An own check whose target name
-# stands as a key in signoff/pending is reported as open; any other miss fails the target, which names every step
-# that failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# The whole sign-off of releases 1.0, 1.1 and 1.2 on layouts rebuilt from the checkout, each followed by the
+# project's own checks, the checks of the hand-off views, the gate-level benches and equivalence. The sign-offs run
+# one at a time, since each takes up to 36 GB, and the other steps and the builds run beside them as make -j 2
+# allows. Every step runs to its end and leaves its log and exit code in SIGNOFF_STEP_DIR. An own check whose step
+# name stands as a key in signoff/pending is reported as open; any other miss fails the target, which names every
+# step that failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_PENDING := signoff/pending
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = "sign-off|$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    $(foreach check,$(CHECKS),"$(check)|$(MAKE) $(check) CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir") \
-    "check-views|$(MAKE) check-views" \
-    "gate|$(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v" \
-    "equiv|$(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def"
+SIGNOFF_STEP_DIR := $(BUILD_DIR)/signoff-steps
+SIGNOFF_STEP_JOBS := 6
+SIGNOFF_PARALLEL := 2
 
-signoff: handoff $(SCAN_DEF) eco1-handoff eco1-scan-def eco1-synth
+# The sign-off's LVS crashes without a writable home folder, so make signoff refuses to start without one.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifeq ($(shell test -n "$$HOME" && test -d "$$HOME" && test -w "$$HOME" && echo writable),)
+$(error signoff: HOME is unset or not a writable folder; the sign-off's LVS needs one)
+endif
+endif
+
+# A release's own steps share its check folder, so they run one after the other, those that read the sign-off's
+# results last.
+SIGNOFF_AFTER := check-power check-views
+SIGNOFF_OWN := check-power-runs $(filter-out $(SIGNOFF_AFTER),$(CHECKS)) gate equiv $(SIGNOFF_AFTER)
+SIGNOFF_OWN_ECO1 := $(addprefix $(ECO1)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(ECO1_CHECKS)) gate equiv \
+    $(SIGNOFF_AFTER))
+SIGNOFF_OWN_ECO2 := $(addprefix $(ECO2)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(ECO2_CHECKS)) \
+    check-density gate equiv $(SIGNOFF_AFTER))
+SIGNOFF_STEPS := sign-off $(SIGNOFF_OWN) $(ECO1)-sign-off $(SIGNOFF_OWN_ECO1) $(ECO2)-sign-off $(SIGNOFF_OWN_ECO2)
+chain_steps = $(if $(word 2,$(1)),$(eval step-$(word 2,$(1)): | step-$(word 1,$(1)))$(call chain_steps,$(wordlist 2,$(words $(1)),$(1))))
+$(call chain_steps,$(SIGNOFF_OWN))
+$(call chain_steps,$(SIGNOFF_OWN_ECO1))
+$(call chain_steps,$(SIGNOFF_OWN_ECO2))
+
+# release 1.0
+step-sign-off: STEP = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
+step-sign-off: handoff $(SCAN_DEF)
+$(addprefix step-,$(CHECKS) check-power-runs): step-%: handoff
+$(addprefix step-,$(CHECKS) check-power-runs): STEP = $(MAKE) $* CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir
+step-check-power step-check-views: step-sign-off
+step-check-views: STEP = $(MAKE) check-views
+step-gate: handoff
+step-gate: STEP = $(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v
+step-equiv: handoff
+step-equiv: STEP = $(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def
+
+# release 1.1, signed off after 1.0
+step-$(ECO1)-sign-off: STEP = $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
+step-$(ECO1)-sign-off: eco1-handoff eco1-scan-def eco1-synth | step-sign-off
+$(addprefix step-$(ECO1)-,$(ECO1_CHECKS) check-power-runs check-views gate): eco1-handoff eco1-sources
+step-$(ECO1)-check-power step-$(ECO1)-check-views: step-$(ECO1)-sign-off
+step-$(ECO1)-equiv: eco1-handoff eco1-synth
+
+# release 1.2, signed off after 1.1
+step-$(ECO2)-sign-off: STEP = $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
+step-$(ECO2)-sign-off: eco2-handoff eco2-scan-def eco1-synth | step-$(ECO1)-sign-off
+$(addprefix step-$(ECO2)-,$(ECO2_CHECKS) check-power-runs check-density check-views gate): eco2-handoff eco1-sources
+step-$(ECO2)-check-power step-$(ECO2)-check-views: step-$(ECO2)-sign-off
+step-$(ECO2)-equiv: eco2-handoff eco1-synth
+
+# A step target never fails and leaves no file, so that make runs it every time and runs what follows it.
+step-%:
+	@mkdir -p $(SIGNOFF_STEP_DIR)
+	@start=$$(date +%s); status=0; \
+	$(or $(STEP),$(MAKE) $*) > $(SIGNOFF_STEP_DIR)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(SIGNOFF_STEP_DIR)/$*.status; \
+	echo "signoff: step $* exited with $$status after $$(( ($$(date +%s) - start) / 60 )) min"
+
+# Peak memory of the machine is sampled every 5 s while the steps run.
+signoff:
+	rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
+	@sh scripts/peak_memory.sh $(SIGNOFF_STEP_DIR)/peak_memory.txt & sampler=$$!; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix step-,$(SIGNOFF_STEPS)); \
+	kill $$sampler; echo "signoff: peak memory in use $$(cat $(SIGNOFF_STEP_DIR)/peak_memory.txt) MB"
 	@failed=""; open=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
-	    name=$${step%%|*}; \
-	    echo "signoff: step $$name"; \
-	    if sh -c "$${step#*|}"; then continue; fi; \
+	for name in $(SIGNOFF_STEPS); do \
+	    status=$$(cat $(SIGNOFF_STEP_DIR)/$$name.status 2>/dev/null || echo "not run"); \
+	    test "$$status" = 0 && continue; \
+	    echo "signoff: step $$name: $$status"; \
 	    if grep -q "^$$name[[:space:]]" $(SIGNOFF_PENDING) 2>/dev/null; then open="$$open $$name"; else failed="$$failed $$name"; fi; \
 	done; \
 	test -z "$$open" || echo "signoff: open in $(SIGNOFF_PENDING):$$open"; \

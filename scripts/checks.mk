@@ -10,7 +10,7 @@ CHECK_OPENROAD = $(OPENROAD) -threads 1 -no_splash -exit
 export PDK_ROOT
 
 CHECKS := check-clocks check-scan-enable check-hold check-scan check-floorplan check-density check-power check-topmetal2
-.PHONY: checks $(CHECKS) $(addprefix check-clocks-,$(CHECK_MODES))
+.PHONY: checks $(CHECKS) check-power-runs check-spares check-clock-room $(addprefix check-clocks-,$(CHECK_MODES))
 
 # all checks, each to its end
 checks:
@@ -84,6 +84,21 @@ $(CHECKS_DIR)/%.power: $(CHECKS_DIR)/%.saif $(CHECKS_DIR)/$(TOP).spef scripts/wo
 	    $(CHECK_OPENROAD) scripts/workload_power.tcl > $(CHECKS_DIR)/$*.power.log 2>&1 \
 	    || (tail -n 20 $(CHECKS_DIR)/$*.power.log; rm -f $@; false)
 
+# the netlist runs alone, which make signoff starts ahead of the sign-off's drop analysis
+check-power-runs: $(foreach run,$(ACTIVITY_RUNS),$(CHECKS_DIR)/$(run).power)
+
 check-power: $(foreach run,$(ACTIVITY_RUNS),$(CHECKS_DIR)/$(run).power)
 	$(PYTHON) scripts/check_power.py $(SIGNOFF_IR_DIR) $(CHECK_DEF) \
 	    --workload-power $(CHECKS_DIR)/workload.power --bist-power $(CHECKS_DIR)/bist.power
+
+# release 1.2's spare cells: clusters, mix, ties, reach and area, with the do-not-touch marks of the layout stage
+check-spares:
+	$(PYTHON) scripts/check_spares.py $(CHECK_DEF) --marks $(CHECK_LAYOUT_DIR)/do_not_touch.txt
+
+# clock leaves with room under the fanout limit, and the slew at typical that one more flop would give, for each
+# spare cluster
+check-clock-room: $(CHECKS_DIR)/$(TOP).spef
+	LAYOUT_DEF=$(CHECK_DEF) VIEWS_DIR=$(CHECKS_DIR) CLOCK_ROOM_DIR=$(CHECKS_DIR)/clock_room PYTHON=$(PYTHON) \
+	    $(CHECK_OPENROAD) scripts/clock_room.tcl > $(CHECKS_DIR)/clock_room.log 2>&1 \
+	    || (grep -v '^\[INFO' $(CHECKS_DIR)/clock_room.log | tail -n 30; false)
+	@grep -v '^\[INFO' $(CHECKS_DIR)/clock_room.log | tail -n 40

@@ -6,7 +6,7 @@ CASE_CLOCKS_TABLE := $(CASE_CLOCKS_DIR)/clocks.func.txt
 CASE_SCAN_ENABLE_TABLE := $(CASE_CLOCKS_DIR)/scan_enable.txt
 CASE_CHOSEN := $(CASE_CLOCKS_DIR)/chosen.txt
 
-.PHONY: check-cases-clocks check-cases-scan-enable
+.PHONY: check-cases-clocks check-cases-scan-enable check-cases-clock-room
 
 $(CASE_CLOCKS_DIR)/$(TOP).def: $(CASE_CLOCKS_LAYOUT) tests/cases/delayed_layout.tcl
 	@mkdir -p $(CASE_CLOCKS_DIR)
@@ -59,3 +59,17 @@ check-cases-scan-enable: $(CASE_CLOCKS_DIR)/$(TOP).spef
 	    expect $$corner "slew " " on net $$net, "; \
 	done; \
 	echo "$@: check_scan_enable fails on delay and slew at the changed pins"
+
+# clock room on the placed layout, which has no tree: every register clock pin is on no leaf
+CASE_ROOM_DIR := $(BUILD_DIR)/cases/clock_room
+check-cases-clock-room:
+	@mkdir -p $(CASE_ROOM_DIR)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CASE_ROOM_DIR)/views/$(TOP).spef CHECK_LAYOUT_DIR=$(BUILD_DIR)/place \
+	    CHECKS_DIR=$(CASE_ROOM_DIR)/views
+	@if LAYOUT_DEF=$(BUILD_DIR)/place/$(TOP).def VIEWS_DIR=$(CASE_ROOM_DIR)/views CLOCK_ROOM_DIR=$(CASE_ROOM_DIR) \
+	    PYTHON=$(PYTHON) $(CHECK_OPENROAD) scripts/clock_room.tcl > $(CASE_ROOM_DIR)/clock_room.log 2>&1; then \
+	    echo "$@: clock_room passed a layout without a clock tree"; false; fi
+	@grep -q '^FAIL [0-9]* register clock pins are on no leaf' $(CASE_ROOM_DIR)/clock_room.log \
+	    || { tail -n 20 $(CASE_ROOM_DIR)/clock_room.log; echo "$@: no FAIL line for the pins on no leaf"; false; }
+	@grep '^FAIL\|^clock_room:' $(CASE_ROOM_DIR)/clock_room.log
+	@echo "$@: clock_room fails on the layout without a tree"
