@@ -28,8 +28,8 @@ REGIONS = ([f"lane{lane}_input" for lane in LANES]
            + ["merge", "crossing", "tap", "record", "output"])
 REQUIRED = [region for region in REGIONS if not region.endswith("_input")]
 
-# Legalization finds a cluster's cells within about 40 um of its position, and up to 85 um in the lane 3 bands,
-# which are the densest (0.71 at placement).
+# Legalization finds a cluster's cells within about 40 um of its position, and up to 85 um in the lane 3 attribute
+# third, which is over 0.70 at placement.
 SPREAD_MAX = 90.0
 REACH_MAX = 250.0
 SHARE = (0.005, 0.02)
