@@ -85,7 +85,7 @@ Sign-off's slow corner takes 12% more wire capacitance and a 5% derate, which on
 The repairs of the edit had held the new nets to 0.8 ns edges and 0.15 ns of setup margin, so eco1-8 holds them to 0.5 ns edges and 0.5 ns of margin.
 
 The same run showed a fault of ``make signoff`` itself in the 1.1 steps: the bench files given to each own check were quoted inside the step's own quotes, so the shell split every step there.
-Each 1.1 check then ran with the bench package alone, which left ``eco1-check-power`` without its bench (``poppy: error: -top names no module``), and the second half of each step, a file name, was run as a step of its own and failed.
+Each 1.1 check then ran with the bench package alone, which left ``eco1-check-power`` without its bench (the simulator found no top module), and the second half of each step, a file name, was run as a step of its own and failed.
 The 1.1 view checks passed, but the pin comparison of that commit failed on the antenna figures of ``clk_core``, which the fix of 88c44d0 prints and no longer judges.
 Each 1.1 check now runs through a target of its own (5563b38).
 The other 1.1 steps passed: the clock, scan-enable, hold, scan, floorplan and TopMetal2 checks, the gate-level benches and the equivalence proof.
