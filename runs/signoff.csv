@@ -29,3 +29,18 @@ tabouret_bcr_eco1,setup_slack_ns,0.17554
 tabouret_bcr_eco1,synth_cells,108246
 tabouret_bcr_eco1,timed_endpoints,408936
 tabouret_bcr_eco1,wire_length_um,1.39687e+07
+tabouret_bcr_eco2,bench_accept_permille,1000
+tabouret_bcr_eco2,bench_cycles,3615
+tabouret_bcr_eco2,cell_area_um2,3.33637e+06
+tabouret_bcr_eco2,core_area_um2,7.81635e+06
+tabouret_bcr_eco2,die_area_um2,8.12659e+06
+tabouret_bcr_eco2,excepted_endpoints,128376
+tabouret_bcr_eco2,exceptions,12
+tabouret_bcr_eco2,hold_slack_ns,0.024991
+tabouret_bcr_eco2,max_delays_ns,117.692
+tabouret_bcr_eco2,period_ns,7.692
+tabouret_bcr_eco2,power_mw,138.278
+tabouret_bcr_eco2,setup_slack_ns,0.17554
+tabouret_bcr_eco2,synth_cells,108246
+tabouret_bcr_eco2,timed_endpoints,408936
+tabouret_bcr_eco2,wire_length_um,1.3997e+07
