@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Each row is a fault that the plan's review showed with a failing case, and the plan and the specification were changed as the fix column says.
-Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan, and rows E1 to E11 from the review of release 1.1.
+Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan, rows E1 to E11 from the review of release 1.1, and rows P1 to P8 from the review of release 1.2's spare cells.
 A run named in the last column is a testbench run (``test=NAME``) or a flow run.
 
 .. list-table::
@@ -197,3 +197,43 @@ The rows below are the cases that need a change or a test of their own.
      - medium
      - The 1.1 bench plays ``tap`` and ``model`` in one run (``+test=tap,model``), each from a fresh power-up, and the trigger-only cases in the twelfth (``+test=trigger``).
      - the sign-off design and bench checks of 1.1
+   * - P1
+     - Reach. Clusters at the 13 units that the data flow names leave 80% of the row points farther than 250 um from any cluster, up to 1,619 um in the west strip and the lane bands, and a lane band of 354.77 um between RAM rows is poorly covered by clusters on a plain grid.
+     - high
+     - Further clusters cover the rows from the hardest point inwards, aiming at 225 um (Physical design, Spare cells).
+     - ``make eco2-check-spares`` (reach 236.94 um on the 1.2 layout), ``tests/cases`` spares_far
+   * - P2
+     - Mix and spread. With clusters planned without regard to free room, legalization took a spare flop 156 um from its cluster (eco2-1), since a flop needs a gap of 16.8 um that dense regions lack.
+     - medium
+     - Places are chosen with room for two flops and twice a cluster's area, and the flops are legalized first; two clusters in the lane 3 attribute third still spread to 51 and 84 um.
+     - ``make eco2-check-spares`` (mix of every cluster, spread under 90 um), spares_mix and spares_spread
+   * - P3
+     - Ties. One tie-low cell for a cluster's 25 low inputs is a net of 25 loads, against the library's fanout limit of 8 that sign-off's electrical check holds.
+     - medium
+     - Four tie-low cells and one tie-high cell a cluster, none with more than 8 loads, every input at its gate's non-controlling value, outputs open.
+     - ``make eco2-check-spares``, spares_tie; the sign-off electrical check of 1.2
+   * - P4
+     - Scan. Spare flops are scan flops, so the scan definition script stopped on the 1.2 layout (the chains hold 33,989 flops of the 34,281 in the layout), and the floorplan check's chain trace counted them as flops on no chain.
+     - medium
+     - Spare flops stay off the chains. The scan check names them by pattern and fails on one stitched into a chain or on any other flop off the chains, and the chains of 1.2 must equal those of 1.1.
+     - ``make eco2-check-scan``, ``make eco2-scan-def``, scan_spare, scan_spare_chained and scan_spare_other
+   * - P5
+     - Four-state. A spare flop with its reset tied high and its clock tied powers up X in four-state simulation and stays X, and a later fix that uses its output before a reset carries X into the design.
+     - low
+     - ``RESET_B`` is tied low, so every spare flop holds a known 0.
+     - ``make eco2-check-spares`` (reset tie), the gate-level benches and power runs on the 1.2 netlist
+   * - P6
+     - Density. The spares add 42,914 um2 of cells, which takes the three lane thirds over the placement bar further and the lane 1 start-time third over it (0.704).
+     - medium
+     - None: listed as open (``eco2-check-density``), as for 1.0. Clusters are placed where the rows have room.
+     - ``make eco2-check-density``
+   * - P7
+     - Power. 292 spare flops and 2,482 other spare cells add leakage and, with a clock pin tied, no switching; a spare flop left on a leaf would add clock power on every cycle.
+     - low
+     - Clock pins are tied, so no spare switches.
+     - the sign-off power and ir checks of 1.2, ``make eco2-check-power``
+   * - P8
+     - Antennas. The tie nets are new wires on the routed layout, and antenna repair must not reroute nets of 1.1 on their account.
+     - low
+     - Antenna repair runs on the tie nets alone, with every net of 1.1 marked; it found nothing to repair.
+     - the sign-off antenna and routing checks of 1.2, ``[frozen]`` placement and clock tree

@@ -603,3 +603,14 @@ Those of the 1.1 layout (ECO run eco1-8, commit fa9684a) come from its whole sig
      - 11.015 ns
 
 A chip that was timed with the 1.0 models is timed again with those of 1.1, whose input and output arcs move by the few picoseconds that the table shows at the clock root.
+
+Release 1.2
+-----------
+
+Release 1.2 is the tape-out database.
+It is release 1.1's final layout with 146 clusters of spare cells added in free sites (Physical design, Spare cells), so that a later fix can be made in the metal layers alone.
+Its function, ports, registers, ``ID`` (version 0x02) and every placed cell of 1.1 are unchanged, and the spares are tied, their outputs open and their flops off the scan chains.
+
+The ports, the pins and their order, the outline and the LEF abstract do not change, and neither do the scan chains: ``doc/scan_chains_1.2.def`` equals ``doc/scan_chains_1.1.def`` below its title line, so the scan patterns of 1.1 stand.
+The GDS, netlist, SPEF and Liberty timing models of 1.2 replace those of 1.1, since the spares add cells, tie nets and the rerouted neighbours.
+``make eco2-handoff`` builds them into ``build/eco2/handoff``, with the spare map ``tabouret_bcr_spares.tsv`` (name, cell, place, region and cluster of every spare) for the chip's own records of metal-only changes.

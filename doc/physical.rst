@@ -762,3 +762,207 @@ Routing layers
 
 The router takes signals and clocks on Metal2 to Metal5, and cell pins on Metal1 are reached from Metal2.
 The grid uses Metal5 and TopMetal1.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to release 1.1's final layout, so that a later fix can be made in the metal layers alone.
+``eco/spare_sites.py`` plans the clusters on 1.1's layout, and ``eco/spares.tcl`` places, ties and routes them with every cell of 1.1 locked.
+Figures in this section are from layout run eco2-8, measured by ``scripts/check_spares.py``.
+
+Mix
+~~~
+
+A cluster holds what the two changes so far used (reset scan flops, a mux, AND, OR and NOR gates, inverters and buffers) and what a small fix or a hold repair needs in one place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Count
+     - Inputs tied
+   * - ``flop0``, ``flop1``
+     - sg13g2_sdfrbpq_1
+     - 2
+     - low, with ``CLK`` and ``RESET_B``
+   * - ``mux0``
+     - sg13g2_mux2_1
+     - 1
+     - low
+   * - ``nand0``, ``nand1``
+     - sg13g2_nand2_1
+     - 2
+     - high
+   * - ``nor0``, ``nor1``
+     - sg13g2_nor2_1
+     - 2
+     - low
+   * - ``and0``
+     - sg13g2_and2_1
+     - 1
+     - high
+   * - ``or0``
+     - sg13g2_or2_1
+     - 1
+     - low
+   * - ``xor0``
+     - sg13g2_xor2_1
+     - 1
+     - low
+   * - ``inv0``, ``inv1``
+     - sg13g2_inv_1
+     - 2
+     - low
+   * - ``delay0``
+     - sg13g2_dlygate4sd3_1
+     - 1
+     - low
+   * - ``buf0``
+     - sg13g2_buf_8
+     - 1
+     - low
+   * - ``tielo0`` to ``tielo3``, ``tiehi0``
+     - sg13g2_tielo, sg13g2_tiehi
+     - 5
+     - none
+
+A cluster is 19 cells and 293.9 um2.
+Each gate input is held at the gate's non-controlling value, 1 for NAND and AND and 0 for the others, so a fix that joins one input of a two-input gate to a signal gets an inverter or a buffer of it without lifting the other tie.
+A spare flop's clock pin is tied low, so it is no sink of the tree, and its reset is held asserted, so its output is a known 0 in four-state simulation.
+No tie net has more than eight loads, the library's fanout limit, which takes four tie-low cells and one tie-high cell a cluster.
+The buffer is the flow's tree buffer: at the slow corner it drives 500 um of Metal3 (91 fF at 0.183 fF/um) and a few loads with an edge of about 0.10 ns, where sg13g2_buf_4 gives 0.19 ns.
+
+Cells are named ``spare_<region>_<cluster>_<cell>`` and tie nets ``spare_<region>_<cluster>_lo<n>`` or ``_hi0``, and both are marked do-not-touch in the database, so that no repair of a later change takes them.
+The spare flops stay off the scan chains, and the scan check names them as spares by that pattern.
+
+Spread and reach
+~~~~~~~~~~~~~~~~
+
+The first 13 clusters stand at the middle of the registers of each unit that the data flow names: each lane's register block and match FIFO, the merge, the register crossing with the AHB-Lite slave, the TAP with the self-test controller, the record buffer and the output stage.
+Further clusters then cover the rows.
+The planner takes the uncovered row point that the fewest row points lie near, a corner or the end of a strip, and puts a cluster where it reaches the most uncovered points within the planned reach.
+It prefers places whose rows within 25 um have twice a cluster's area free and, within 15 um, two gaps of 16.8 um for the flops, and names each cluster by the floorplan region that holds it.
+
+No point of a standard-cell row may lie farther than 250 um (Manhattan) from a cluster, taken at the middle of its cells.
+The reach, not the area, sets the count.
+A lane band is 354.77 um tall between RAM rows, so one line of clusters along its middle reaches only 73 um along the band, and two lines at a quarter and three quarters of its height reach 161 um each way, about 14 clusters for a band of 2,149 um.
+The planner aims at 225 um, which leaves 25 um for legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+   * - west strip, lanes 0 to 3
+     - 7, 6, 4, 4
+   * - lane 0 address, attributes, start time
+     - 6, 4, 6
+   * - lane 1 address, attributes, start time
+     - 4, 6, 5
+   * - lane 2 address, attributes, start time
+     - 5, 6, 6
+   * - lane 3 address, attributes, start time
+     - 7, 9, 4
+   * - each lane's register block and match FIFO
+     - 1 and 1
+   * - merge column
+     - 27
+   * - register crossing and AHB-Lite slave, TAP and self-test controller
+     - 1 and 1
+   * - record buffer channels, output strip
+     - 11, 9
+
+The 146 clusters hold 2,774 cells and 42,914 um2, 1.30% of the 3,293,454 um2 of standard cells in release 1.1.
+
+.. image:: spares.png
+   :alt: The die with the RAMs in blue and one red square at the middle of each spare cluster
+
+``make eco2-picture`` draws the picture from the 1.2 layout and its spare map.
+
+The farthest row point lies 236.94 um from its nearest cluster, in the lane 3 start-time third at (1,954.08, 385.56) in die coordinates.
+Legalization keeps a cluster's cells within 40 um of its middle, and within 85 um in the lane 3 attribute third, one of the three regions over 0.70 at placement.
+``make eco2-handoff`` writes the spare map ``tabouret_bcr_spares.tsv`` beside the other views, one line a spare with its cell, place, orientation, region and cluster.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The fillers are taken out, and every cell of 1.1 is locked.
+Each cluster's two flops are legalized first at its planned place, since they need the widest gaps, and the other 17 cells then fill the smaller gaps around them.
+The fillers go back under their own names wherever no spare stands, and new fillers fill the rest.
+Only the 730 tie nets are new, and detailed routing moves the neighbours that the new pins touch, 1,317 nets in all, with no router marker.
+Antenna repair runs on the tie nets alone, as in release 1.1, and finds nothing to repair.
+
+Clock room for a spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's new flops left the clock pin slew at 142 ps of 150 at the typical corner, so a spare flop cannot take any leaf.
+``make eco2-check-clock-room`` (``scripts/clock_room.tcl``) finds every leaf of the trees on the 1.2 layout, its fanout against the library's limit of 8, and for each cluster the nearest leaf with room of each clock its region uses.
+It then times that leaf at the typical corner with one more flop: the timer's own reduced model of the extracted leaf is given back to it with the flop's clock pin (2.98 fF) and 0.1448 fF/um of wire over the distance added at the driver, and the slew is the worse of the leaf's pins and the new pin behind its wire.
+The run fails where the leaf model given back does not reproduce the timer's present slews within 5%, and on a layout without a tree (``make check-cases-clock-room``).
+Figures are from the 1.2 layout of run eco2-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Leaves, with room
+     - Clusters with a leaf under 150 ps
+     - Worst cluster, ps
+   * - west strip, lanes 0 to 3
+     - 33, 169, 208, 200; 0, 64, 79, 29
+     - 6 of 7, 6, 4, 4
+     - 205.6, 123.3, 73.5, 88.2
+   * - lane bands, twelve thirds
+     - 141 to 314 each; 26 to 147
+     - 72 of 72
+     - 125.0 (lane 1 attributes)
+   * - lane register blocks
+     - 64 to 69 each; 0, 1, 0, 0
+     - 4 of 4, by leaves outside the block
+     - 66.1
+   * - match FIFOs
+     - 381 to 400 each; 111 to 176
+     - 4 of 4
+     - 80.4
+   * - merge column
+     - 973; 257
+     - 27 of 27
+     - 121.2
+   * - register crossing and AHB-Lite slave (``clk_core``, ``hclk``)
+     - 21; 10
+     - 1 of 1 on each clock
+     - 100.0 (``hclk``)
+   * - TAP and self-test controller (``clk_core``, ``tck``)
+     - 10; 7
+     - 1 of 1 on each clock
+     - 59.5 (``clk_core``), 37.9 (``tck``)
+   * - record buffer channels
+     - 163; 42
+     - 10 of 11
+     - 150.3
+   * - output strip
+     - 4; 0
+     - 8 of 9
+     - 178.0
+
+143 of the 146 clusters have a ``clk_core`` leaf with room whose slew stays under 150 ps with one more flop, most between 50 and 100 ps.
+The three that do not are one cluster of the lane 0 west strip, where no leaf has room, ``spare_record_9`` and ``spare_output_3``, whose nearest leaf with room lies 129 and 636 um away.
+There a change that uses a spare flop adds a spare buffer of the cluster as a new leaf on the level above, and times it.
+The table names the nearest leaf alone.
+About half of the ``clk_core`` leaves lie behind a clock gate, and three near the record buffer are RAM clock feeds, clocked 0.42 ns ahead of the tree, so the change picks a leaf whose gate and arrival its function needs, from ``clusters.tsv`` and ``leaves.tsv`` in the check's folder.
+
+Metal-only changes on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the base of every later fix.
+A metal-only change keeps every cell of 1.2 in its place, fill cells included, and changes only Metal1 to Metal5 and the vias between them.
+The wells, Activ, GatPoly, implants and contacts stay, and so do TopMetal1 and TopMetal2, which carry the grid and the chip's straps.
+Its sign-off configuration starts a ``[frozen]`` table from 1.2's final layout with the kind ``base_layers`` (the same cells in the same places, fill too), beside ``ports``, ``pins``, ``pin_order`` and ``outline``, and lists the spares it uses under ``except`` for ``logic``.
+A repair that would add a cell, such as an antenna diode or a hold buffer, uses a spare instead: antenna faults are mended by jumpers to a higher metal, and hold by a spare delay cell.
+
+A change that uses spare gates lifts their ties and joins their inputs and outputs to the nets of the fix, with the do-not-touch marks lifted for the edit and set again after it.
+A spare flop gets its clock from a leaf of the clock tree with room, picked from the clock-room tables, through a wire on Metal2 and Metal3, with that leaf's do-not-touch mark lifted as release 1.1's edit lifted it.
+Its ``RESET_B`` leaves the tie-low for the reset net of the flops beside it, in the same domain.
+A spare flop stays off the chains unless test must reach its state, and is then stitched ahead of a flop of the same leaf, as the flops of release 1.1 were, with the scan definition renewed and the scan check told the flop's name.
+Every spare and tie net that the change does not use stays tied.

@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the tape-out database: release 1.1's final layout with 146 clusters of spare cells added in free sites, so that a later fix can be made in the metal layers alone (Physical design, Spare cells).
+Its function, ports, pins, ``ID`` (0x02) and every placed cell of 1.1 are unchanged.
+``eco/spare_sites.py`` plans the clusters on 1.1's layout and ``eco/spares.tcl`` places, ties and routes them with every cell of 1.1 locked (run record Spare cells of release 1.2).
+The whole sign-off of its layout eco2-8 (signoff-eco2-1, in the work tree with the content of commit cd654ff) gave SIGNOFF PASS with 31 checks, with the lock compared, the frozen table kept and the provision's goals met, and every project step of 1.2 passed but the listed density check.
+The release run, one ``make signoff`` from a clean checkout for releases 1.0, 1.1 and 1.2, has not been made yet.
+
+Hand-off views of 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-handoff`` builds the views of 1.2 into ``build/eco2/handoff`` as those of 1.0 are built, with the spare map ``tabouret_bcr_spares.tsv`` beside them, and ``make eco2-check-views`` reads them back and holds the LEF's pins to those of 1.0.
+The LEF abstract, pin order and outline are those of 1.0, and the scan chains those of 1.1 (``doc/scan_chains_1.2.def``, committed, equal to ``doc/scan_chains_1.1.def`` below its title line).
+The GDS, netlist, SPEF, SDC and Liberty models replace those of 1.1.
+
+Closed in 1.2
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (signoff-eco2-1 and the project's steps on eco2-8)
+   * - frozen: ports, pins, pin order, outline, placement, clock tree, logic
+     - no change but the 292 spare flops, excepted by name
+   * - the provision's size (goals)
+     - 2,774 added (146 clusters of 19), 0 removed, moved or resized; 1,317 nets rerouted
+   * - spare provision (``eco2-check-spares``)
+     - every row point within 236.94 um of a cluster, every cluster's mix and ties, 42,914 um2 (1.30% of the cell area)
+   * - clock room (``eco2-check-clock-room``)
+     - 143 of 146 clusters have a leaf with room under 150 ps at typical with one more flop
+   * - setup and hold, every mode and corner
+     - +0.176 ns, hold +0.025 ns (fast)
+   * - clock insertion, skew, RAM clock pins, clock pin slew at typical
+     - 2.746 ns and 0.395 ns (shift, slow), RAM pins 0.058 to 0.530 ns ahead at slow, 142 ps of 150
+   * - hold cells, scan chains, scan-enable tree
+     - 1.38%; 16 chains of 2,121 to 2,130 flops with the 292 spare flops off them; 11.020 ns at slow
+   * - IR drop, current density, power
+     - 0.526% (VSS), busiest segment 52% of its DC limit at 1.25 times, 138.3 mW
+   * - DRC, LVS, antennas, TopMetal2
+     - clean, no TopMetal2 shape
+   * - gate-level TAP, self-test and scan benches, equivalence with 1.1's patched RTL
+     - pass, equal
+
+Open in 1.2
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - cell density by region at placement (``eco2-check-density`` in the pending list)
+     - with the spares in 1.0's placement: 0.722 in the lane 1 address and lane 3 attribute thirds, 0.708 and 0.704 in two more, against 0.70
+     - The spares add cells to every region, and the regions of 1.0 were over the bar already.
+   * - the release run
+     - not made
+     - One ``make signoff`` from a clean checkout signs off 1.0, 1.1 and 1.2 and takes four to five hours; it has not been run on the 1.2 commits.
+   * - surviving mutants 13 and 24
+     - the mutation check passes with 28 of 30 and 20 of 20
+     - as in 1.1
+
 Release 1.1
 -----------
 
@@ -51,8 +115,10 @@ Closed in 1.1
      - pass
    * - equivalence with the patched RTL
      - equal (sign-off equiv and rtl, and the equivalence tool)
+   * - power, full-rate workload, typical
+     - 138.3 mW
    * - bench, coverage and mutants on the patched RTL
-     - 12 runs pass, accept 1000 per mille, 100% of lines and branches, 28 of 30 and 20 of 20
+     - 12 runs pass, accept 1000 per mille (also with trigger-only matches above one in three cycles), trigger latency 9 cycles, 100% of lines and branches, 28 of 30 and 20 of 20
 
 Open in 1.1
 ~~~~~~~~~~~
@@ -149,6 +215,14 @@ Closed
      - pass
    * - equivalence with the RTL
      - equal
+   * - power, full-rate workload, typical
+     - 137.9 mW
+   * - bench, coverage and mutants
+     - accept 1000 per mille, trigger latency 9 cycles, 100% of lines and branches, 28 of 30 and 19 of 20
+   * - cells
+     - 105,770 synthesized at NPRED = 10; die 3,973.92 x 2,044.98 um, 62.1% at the floorplan, 68.4% routed
+   * - routing
+     - 13.8 m of wire on Metal1 to Metal5, 0 router markers
 
 Open
 ~~~~

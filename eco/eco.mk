@@ -234,3 +234,8 @@ eco2-renew-scan-def: eco2-scan-def
 eco2-equiv: $(ECO1_SYNTH_DIR)/$(TOP).v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv RTL_FILES="$(ECO1_RTL)" SYNTH_DIR=$(ECO1_SYNTH_DIR) \
 	    EQUIV_DIR=$(ECO2_DIR)/equiv EQUIV_LAYOUT=$(ECO2_FINAL_DIR)/$(TOP).def
+
+# the picture of the spare clusters in doc/, committed with this rule as its generator
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_HANDOFF_DIR)/views.sha
+	PYTHONPATH=scripts $(PYTHON) scripts/spare_picture.py $(ECO2_FINAL_DIR)/$(TOP).def $(ECO2_SPARE_MAP) doc/spares.png

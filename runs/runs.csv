@@ -40,3 +40,12 @@ signoff-8,2026-12-25,796824a,make signoff from a clean checkout (both releases),
 eco1-8,2026-12-25,fa9684a,ECO edit routed,0.174,0,0.041,0,0,3293454,new nets repaired to 0.5 ns edges and 0.5 ns setup margin; changed endpoints +0.763 ns setup and +0.267 ns hold; 601 cells added; kept
 signoff-9,2026-12-25,1f82f6a,make signoff from a clean checkout (both releases),0.1755,,0.0250,0,0,3284873,HOME unset: both layouts rebuilt byte for byte (1.0 as route-13; 1.1 as eco1-8); 1.0 sign-off 28 passed and LVS ERROR (magic exited with -11: it crashes when HOME is unset); stopped in the 1.1 steps; not counted
 signoff-10,2026-12-25,f2f4b14,make signoff from a clean checkout beside the locked limits (both releases),0.1755,,0.0250,0,0,3293454,HOME set to an empty folder; DEFs as signoff-9; 1.0 SIGNOFF PASS (30 passed; lock compared); 1.1 SIGNOFF PASS (31 passed; lock compared; frozen and goals met); every own check view check gate bench and equivalence of both passes but check-density of 1.0 (open); record rows unchanged; 15848 s; exit 0
+eco2-1,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,132 clusters legalized at once; a spare flop moved 156 um; 63 cells over 40 um from their cluster
+eco2-2,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,139 clusters at places with free area; 13 cells over 40 um
+eco2-3,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,flops legalized first; 12 cells over 40 um
+eco2-4,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,141 clusters at places with two flop gaps within 15 um; 8 cells over 40 um
+eco2-5,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,146 clusters with gaps clipped at row ends; 6 cells over 40 um in two lane 3 clusters
+eco2-6,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,roomiest place where none has the planned room; same as eco2-5
+eco2-7,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,other cells beside the flops; reach 257.61 um over 250; dropped
+eco2-8,2026-12-25,cd654ff,spare cells placed and routed,0.174,0,0.041,0,0,3336368,146 clusters; 2774 cells (1.30%); reach 236.94 um; spread 84 um at most; 1317 nets rerouted; kept
+signoff-eco2-1,2026-12-26,cd654ff,whole sign-off of 1.2 in the work tree,0.1755,,0.0250,0,0,3336368,SIGNOFF PASS (31 passed; lock compared; frozen and goals met); own steps of 1.2 pass but eco2-check-density (open); 4321 s
