@@ -199,7 +199,8 @@ eco2-check-%:
 
 eco2-check-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-views FINAL_DIR=$(ECO2_FINAL_DIR) HANDOFF_DIR=$(ECO2_HANDOFF_DIR) \
-	    VIEW_CHECKS_DIR=$(ECO2_CHECKS_DIR)/views SIGNOFF_TIMING_DIR=$(ECO2_SIGNOFF_DIR)/timing
+	    VIEW_CHECKS_DIR=$(ECO2_CHECKS_DIR)/views SIGNOFF_TIMING_DIR=$(ECO2_SIGNOFF_DIR)/timing \
+	    HANDOFF_VIEWS="$(HANDOFF_VIEWS) $(notdir $(ECO2_SPARE_MAP))"
 	$(PYTHON) eco/same_pins.py $(HANDOFF_DIR)/$(TOP).lef $(ECO2_HANDOFF_DIR)/$(TOP).lef
 
 # Region density at placement with the spares in: 1.0's placed layout with the spares of 1.2 added.
