@@ -64,6 +64,7 @@ The goals give 2,774 cells added (at most 2,774, the spares and ties placed), no
 
 The project's own steps of 1.2 ran in the work tree on the same layout, beside the sign-off: ``eco2-check-clocks``, ``-scan-enable``, ``-hold``, ``-scan``, ``-floorplan``, ``-topmetal2``, ``-spares``, ``-clock-room``, ``-power`` and ``-views``, ``make eco2-gate`` and ``make eco2-equiv`` (the equivalence tool proved the netlist equal to 1.1's patched RTL), and ``make eco2-scan-def``, whose chains equal those of 1.1.
 ``eco2-check-density`` fails as listed in ``signoff/pending``.
+The first run of ``eco2-check-views`` failed because the portable check took the spare map for a stray file in the hand-off folder; the step now names it as a view, and passed with the LEF pins equal to 1.0's and the models at most 1.0 ps optimistic against the flat block.
 The machine's memory in use reached 48.0 GB of 48.3 GB while the sign-off (7 jobs) ran beside three of the project's steps at once, which left no room to spare, so ``make signoff`` runs one step beside each sign-off, and the sign-off at 6 jobs.
 
 Before and after

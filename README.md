@@ -42,7 +42,7 @@ Figures of release 1.2 below come from the sign-off signoff-eco2-1 and from the 
 | Scan | 16 chains, longest <= 1.02 x shortest | 2,121 to 2,130 flops, ratio 1.0042; the 292 spare flops off the chains | `make eco2-check-scan`, eco2-8 |
 | Scan-enable tree, untimed by the modes | settles within half the tester's 40 ns window | 11.020 ns at slow, slew 1.744 ns of 2.507 | `make eco2-check-scan-enable`, eco2-8 |
 | Self-test, TAP and scan shift on the routed netlist | pass | pass; the cut chain found | `make eco2-gate`, eco2-8 |
-| Hand-off views read back | GDS, LEF, Liberty, SDC and SPEF true to the layout | pass; LEF pins equal to 1.0's, models within 1 ps of the flat block on the worst port of each interface; the spare map beside the views | `make eco2-check-views`, eco2-8 |
+| Hand-off views read back | GDS, LEF, Liberty, SDC and SPEF true to the layout | pass; LEF pins equal to 1.0's, models at most 1.0 ps optimistic against the flat block; the spare map beside the views | `make eco2-check-views`, eco2-8 |
 | Equivalence of the final netlist with the RTL | equal | equal to 1.1's patched RTL | signoff-eco2-1, `make eco2-equiv` |
 | Sustained accept rate | 1000 per mille | 1000 | signoff-eco2-1 |
 | Trigger latency | <= 11 cycles | 9 cycles, asserted in every run | signoff-eco2-1 |
