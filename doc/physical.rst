@@ -897,60 +897,75 @@ Clock room for a spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's new flops left the clock pin slew at 142 ps of 150 at the typical corner, so a spare flop cannot take any leaf.
-``make eco2-check-clock-room`` (``scripts/clock_room.tcl``) finds every leaf of the trees on the 1.2 layout, its fanout against the library's limit of 8, and for each cluster the nearest leaf with room of each clock its region uses.
+``make eco2-check-clock-room`` (``scripts/clock_room.tcl``) finds every leaf of the trees on the 1.2 layout and its fanout against the library's limit of 8.
+For each cluster it takes the nearest free-running leaf with room of each clock that its region uses, since a leaf behind a clock gate carries the gate's enable and a RAM clock feed runs 0.42 ns ahead of the tree.
 It then times that leaf at the typical corner with one more flop: the timer's own reduced model of the extracted leaf is given back to it with the flop's clock pin (2.98 fF) and 0.1448 fF/um of wire over the distance added at the driver, and the slew is the worse of the leaf's pins and the new pin behind its wire.
 The run fails where the leaf model given back does not reproduce the timer's present slews within 5%, and on a layout without a tree (``make check-cases-clock-room``).
 Figures are from the 1.2 layout of run eco2-8.
+
+Of the 4,592 leaves, 1,390 have room for 2,620 more flops, but most of those lie behind the clock gates of the predicate words and the match FIFO slots.
+Free-running leaves with room are few, and none are left in the west strip of lanes 0, 2 and 3, the lane 0 and lane 2 address thirds, the lane 0 and lane 3 attribute thirds, three lane register blocks, the lane 1 match FIFO and the output strip.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Leaves, with room
-     - Clusters with a leaf under 150 ps
+     - Leaves with room, free-running
+     - Clusters under 150 ps with one more flop
      - Worst cluster, ps
    * - west strip, lanes 0 to 3
-     - 33, 169, 208, 200; 0, 64, 79, 29
-     - 6 of 7, 6, 4, 4
-     - 205.6, 123.3, 73.5, 88.2
-   * - lane bands, twelve thirds
-     - 141 to 314 each; 26 to 147
-     - 72 of 72
-     - 125.0 (lane 1 attributes)
-   * - lane register blocks
-     - 64 to 69 each; 0, 1, 0, 0
-     - 4 of 4, by leaves outside the block
-     - 66.1
-   * - match FIFOs
-     - 381 to 400 each; 111 to 176
-     - 4 of 4
-     - 80.4
+     - 0, 64, 79, 29; 0, 1, 0, 0
+     - 1 of 7, 6 of 6, 4 of 4, 0 of 4
+     - 291.6, 136.8, 149.9, 292.5
+   * - lane 0 address, attributes, start time
+     - 73, 99, 32; 0, 0, 10
+     - 1 of 6, 2 of 4, 6 of 6
+     - 387.3, 247.1, 108.3
+   * - lane 1 address, attributes, start time
+     - 124, 61, 76; 1, 2, 3
+     - 2 of 4, 6 of 6, 5 of 5
+     - 176.1, 144.6, 102.1
+   * - lane 2 address, attributes, start time
+     - 43, 43, 147; 0, 2, 27
+     - 2 of 5, 6 of 6, 6 of 6
+     - 177.0, 122.2, 80.5
+   * - lane 3 address, attributes, start time
+     - 26, 139, 56; 7, 0, 22
+     - 7 of 7, 7 of 9, 4 of 4
+     - 111.1, 165.9, 93.2
+   * - lane register blocks 0 to 3
+     - 0, 1, 0, 0; 0, 1, 0, 0
+     - 0, 1, 0 and 0 of 1
+     - 183.2, 141.0, 159.5, 156.1
+   * - match FIFOs 0 to 3
+     - 111, 147, 176, 141; 5, 0, 6, 4
+     - 1 of 1 each
+     - 117.2 (lane 1)
    * - merge column
-     - 973; 257
-     - 27 of 27
-     - 121.2
+     - 257; 14
+     - 25 of 27
+     - 157.7
    * - register crossing and AHB-Lite slave (``clk_core``, ``hclk``)
-     - 21; 10
+     - 10; 10
      - 1 of 1 on each clock
      - 100.0 (``hclk``)
    * - TAP and self-test controller (``clk_core``, ``tck``)
-     - 10; 7
+     - 7; 7
      - 1 of 1 on each clock
-     - 59.5 (``clk_core``), 37.9 (``tck``)
+     - 59.5
    * - record buffer channels
-     - 163; 42
+     - 42; 28
      - 10 of 11
      - 150.3
    * - output strip
-     - 4; 0
+     - 0; 0
      - 8 of 9
      - 178.0
 
-143 of the 146 clusters have a ``clk_core`` leaf with room whose slew stays under 150 ps with one more flop, most between 50 and 100 ps.
-The three that do not are one cluster of the lane 0 west strip, where no leaf has room, ``spare_record_9`` and ``spare_output_3``, whose nearest leaf with room lies 129 and 636 um away.
-There a change that uses a spare flop adds a spare buffer of the cluster as a new leaf on the level above, and times it.
-The table names the nearest leaf alone.
-About half of the ``clk_core`` leaves lie behind a clock gate, and three near the record buffer are RAM clock feeds, clocked 0.42 ns ahead of the tree, so the change picks a leaf whose gate and arrival its function needs, from ``clusters.tsv`` and ``leaves.tsv`` in the check's folder.
+115 of the 146 clusters reach a free-running leaf whose slew stays under 150 ps with one more flop (37.9 to 149.9 ps, 95.1 ps at the median).
+The other 31 lie up to 1,118 um from the nearest such leaf, in the west strip, the lane 0 band and the lane register blocks above all.
+A change that needs a free-running flop there adds a spare buffer of the cluster as a new leaf on the level above and times it, or takes a leaf behind a clock gate whose enable its function shares, which ``leaves.tsv`` in the check's folder lists with its source.
+The table names the nearest leaf of each cluster alone, so two clusters may name the same last free place.
 
 Metal-only changes on release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

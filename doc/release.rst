@@ -32,7 +32,7 @@ Closed in 1.2
    * - spare provision (``eco2-check-spares``)
      - every row point within 236.94 um of a cluster, every cluster's mix and ties, 42,914 um2 (1.30% of the cell area)
    * - clock room (``eco2-check-clock-room``)
-     - 143 of 146 clusters have a leaf with room under 150 ps at typical with one more flop
+     - 115 of 146 clusters reach a free-running leaf with room that stays under 150 ps at typical with one more flop; the other 31 need a new leaf or a gated one
    * - setup and hold, every mode and corner
      - +0.176 ns, hold +0.025 ns (fast)
    * - clock insertion, skew, RAM clock pins, clock pin slew at typical

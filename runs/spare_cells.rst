@@ -118,7 +118,7 @@ Failed or not checked
 
 - ``eco2-check-density`` fails as in 1.0: the spares go where the rows have room, but each region's cell area still grows.
 - Two clusters of the lane 3 attribute third spread to 51 and 84 um, past the 40 um that the other 144 keep.
-- 143 of 146 clusters find a clock leaf with room that stays under 150 ps at typical with one more flop; one lane 0 cluster of the west strip, ``spare_record_9`` and ``spare_output_3`` do not (Physical design, Clock room for a spare flop).
-- The clock-room table names the nearest leaf with room, whether or not it lies behind a clock gate or is a RAM clock feed, and two clusters may name the same last free place.
+- 115 of 146 clusters reach a free-running clock leaf with room that stays under 150 ps at typical with one more flop. The other 31, in the west strip, the lane 0 band and the lane register blocks above all, lie up to 1,118 um from one, because most leaves with room lie behind clock gates (Physical design, Clock room for a spare flop). A first version of the clock-room check, which took gated leaves and RAM clock feeds as well, gave 143 of 146.
+- The clock-room table names the nearest leaf of each cluster alone, so two clusters may name the same last free place.
 - No metal-only change was made on 1.2, so the procedure in Physical design, Metal-only changes on release 1.2, and the ``base_layers`` kind of the frozen table are described and not yet run.
 - The release run of 1.2, one ``make signoff`` from a clean checkout for all three releases, was not run in this session; the figures above come from the work tree.

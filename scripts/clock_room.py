@@ -223,6 +223,13 @@ def main():
         if not results:
             failures.append(f"{cluster} has no leaf of its clocks to measure")
 
+    # A spare flop takes a free-running leaf: one behind a clock gate, or a RAM clock feed, which runs ahead of the
+    # tree, is counted apart, as the timing session leaves them out when it picks a leaf for a cluster.
+    name_of = {id(leaf): name for name, leaf in leaves.items()}
+
+    def gated(name, leaf):
+        return "lgcp" in leaf["source"] or name.startswith("ram_clock_")
+
     # by region: areas by where the driver stands, blocks by where the loads belong
     block_regions = {region for _, region in BLOCKS}
     region_rows = []
@@ -230,16 +237,18 @@ def main():
         members = [leaf for leaf in leaves.values()
                    if (leaf["block"] if region in block_regions else leaf["region"]) == region]
         roomy = [leaf for leaf in members if leaf["room"] > 0]
-        one_more = [leaf["with_flop"] for leaf in roomy]
+        free_running = [leaf for leaf in roomy if not gated(name_of[id(leaf)], leaf)]
+        one_more = [leaf["with_flop"] for leaf in free_running]
         own = outcomes.get(region, {})
         predicted = [slew for slews in own.values() for slew in slews if slew is not None]
         under = sum(1 for slews in own.values() if slews and all(s is not None and s <= SLEW_LIMIT for s in slews))
         region_rows.append([
-            region, len(members), len(roomy), sum(leaf["room"] for leaf in roomy),
+            region, len(members), len(roomy), len(free_running), sum(leaf["room"] for leaf in free_running),
             f"{ps(min(one_more))} to {ps(max(one_more))}" if one_more else "-",
             ps(max(predicted)) if predicted else "-", ps(min(predicted)) if predicted else "-",
             f"{under} of {len(own)}" if own else "-"])
-    header = ["Region", "Clock leaves", "Leaves with room", "Free places", "One more flop within reach, ps",
+    header = ["Region", "Clock leaves", "Leaves with room", "Free-running leaves with room", "Their free places",
+              "One more flop on them, ps",
               "Worst cluster, ps", "Best cluster, ps", "Clusters under the limit"]
 
     # files

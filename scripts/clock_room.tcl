@@ -227,16 +227,19 @@ dict for {name leaf} $leaves {
     set replayed [retime $driver $loads $model 0.0]
     set one_more [retime $driver $loads $model [expr {($flop_cap + $wire_cap * $reach) * 1e-12}]]
     retime $driver $loads $model 0.0
-    dict set measured $name [list $driver $loads $model $x $y $fanout $clocks]
+    set source [source_of $driver]
+    dict set measured $name [list $driver $loads $model $x $y $fanout $clocks \
+        [expr {[string match *lgcp* $source] || [string match ram_clock_* $name]}]]
     lappend rows [list leaf $name [get_full_name $cell] [get_property $cell ref_name] $x $y $fanout \
-        [expr {[llength $clocks] ? [join $clocks ,] : "-"}] [source_of $driver] $load_cap $reach \
+        [expr {[llength $clocks] ? [join $clocks ,] : "-"}] $source $load_cap $reach \
         {*}$present {*}$replayed {*}$one_more]
     foreach load $loads {
         lappend rows [list load $name [get_full_name $load]]
     }
 }
 
-# spare clusters: from flop0, the nearest leaf with room of each clock that the region uses
+# Spare clusters: from flop0, the nearest leaf with room of each clock that the region uses. A spare flop takes a
+# free-running leaf, so leaves behind a clock gate and the RAM clock feeds, which run ahead of the tree, are left out.
 set region_clocks {crossing {clk_core hclk} tap {clk_core tck}}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -248,8 +251,8 @@ foreach inst [$block getInsts] {
         set nearest 0.0
         set seen 0
         dict for {leaf entry} $measured {
-            lassign $entry driver loads model leaf_x leaf_y fanout clocks
-            if {$clock ni $clocks} continue
+            lassign $entry driver loads model leaf_x leaf_y fanout clocks special
+            if {$clock ni $clocks || $special} continue
             set seen 1
             if {$fanout >= $fanout_limit} continue
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]

@@ -30,7 +30,7 @@ Figures of release 1.2 below come from the sign-off signoff-eco2-1 and from the 
 | Hold cells | < 2% of cell area | 1.38% | `make eco2-check-hold`, eco2-8 |
 | Cell density by region at placement | <= 70% | 72.2% with the spares in 1.0's placement (open) | `make eco2-check-density`, eco2-8 |
 | Spare cells | every row point within 250 um of a cluster; about 1% of the cell area | 236.94 um; 146 clusters, 2,774 cells, 1.30% | `make eco2-check-spares`, eco2-8 |
-| Clock room for a spare flop | a leaf with room, slew under 150 ps at typical | 143 of 146 clusters | `make eco2-check-clock-room`, eco2-8 |
+| Clock room for a spare flop | a free-running leaf with room, slew under 150 ps at typical | 115 of 146 clusters (31 need a new leaf or a gated one) | `make eco2-check-clock-room`, eco2-8 |
 | Cells | about 105,000 | 105,770 synthesized (1.0); 2,774 spares added, 0 removed, moved or resized; 1,317 nets rerouted | signoff-eco2-1 |
 | Outline | frozen | unchanged (frozen outline, pins and pin order pass) | signoff-eco2-1 |
 | Routing | Metal1 to Metal5, no overflow | 14.00 m of wire, none on TopMetal1 or TopMetal2, 0 router markers | signoff-eco2-1, eco2-8 |
