@@ -226,14 +226,20 @@ $(call chain_steps,$(SIGNOFF_OWN))
 $(call chain_steps,$(SIGNOFF_OWN_ECO1))
 $(call chain_steps,$(SIGNOFF_OWN_ECO2))
 
-# release 1.0
+# release 1.0. The scan definition is built by a make of its own with the routed netlist named, since NETLIST is
+# exported and a step's make would otherwise take the synthesis netlist's folder; the gate benches read it too, so
+# they wait for it.
+.PHONY: final-scan-def
+final-scan-def: $(FINAL_DIR)/$(TOP).odb
+	$(MAKE) scan-def NETLIST=$(FINAL_DIR)/$(TOP).v
+
 step-sign-off: STEP = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
-step-sign-off: handoff $(SCAN_DEF)
+step-sign-off: handoff final-scan-def
 $(addprefix step-,$(CHECKS) check-power-runs): step-%: handoff
 $(addprefix step-,$(CHECKS) check-power-runs): STEP = $(MAKE) $* CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir
 step-check-power step-check-views: step-sign-off
 step-check-views: STEP = $(MAKE) check-views
-step-gate: handoff
+step-gate: handoff final-scan-def
 step-gate: STEP = $(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v
 step-equiv: handoff
 step-equiv: STEP = $(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def
@@ -242,6 +248,7 @@ step-equiv: STEP = $(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def
 step-$(ECO1)-sign-off: STEP = $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
 step-$(ECO1)-sign-off: eco1-handoff eco1-scan-def eco1-synth | step-sign-off
 $(addprefix step-$(ECO1)-,$(ECO1_CHECKS) check-power-runs check-views gate): eco1-handoff eco1-sources
+step-$(ECO1)-gate: eco1-scan-def
 step-$(ECO1)-check-power step-$(ECO1)-check-views: step-$(ECO1)-sign-off
 step-$(ECO1)-equiv: eco1-handoff eco1-synth
 
@@ -249,6 +256,7 @@ step-$(ECO1)-equiv: eco1-handoff eco1-synth
 step-$(ECO2)-sign-off: STEP = $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
 step-$(ECO2)-sign-off: eco2-handoff eco2-scan-def eco1-synth | step-$(ECO1)-sign-off
 $(addprefix step-$(ECO2)-,$(ECO2_CHECKS) check-power-runs check-density check-views gate): eco2-handoff eco1-sources
+step-$(ECO2)-gate: eco2-scan-def
 step-$(ECO2)-check-power step-$(ECO2)-check-views: step-$(ECO2)-sign-off
 step-$(ECO2)-equiv: eco2-handoff eco1-synth
 

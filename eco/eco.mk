@@ -113,8 +113,9 @@ eco1-gate: eco1-sources
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k gate NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR) \
 	    GATE_SOURCES="$(ECO1_GATE_SOURCES)"
 
-# scan definition of 1.1, with its committed copy, which sign-off holds to the built one
-eco1-scan-def:
+# scan definition of 1.1, with its committed copy, which sign-off holds to the built one; it is read from the
+# layout, which is made first
+eco1-scan-def: eco1-layout
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-def NETLIST=$(ECO1_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO1_GATE_DIR) SCAN_DEF_RENEW=eco1-renew-scan-def
 
 .PHONY: eco1-renew-scan-def
@@ -219,8 +220,8 @@ eco2-gate: eco1-sources
 	    GATE_SOURCES="$(ECO2_GATE_SOURCES)"
 
 # scan definition of 1.2, with its committed copy. The spares are off the chains, so below its title line it must
-# equal that of 1.1.
-eco2-scan-def:
+# equal that of 1.1. It is read from the layout, which is made first.
+eco2-scan-def: eco2-layout
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-def NETLIST=$(ECO2_FINAL_DIR)/$(TOP).v GATE_DIR=$(ECO2_GATE_DIR) SCAN_DEF_RENEW=eco2-renew-scan-def
 	tail -n +2 $(ECO2_SCAN_DEF) > $(ECO2_GATE_DIR)/final/chains.txt
 	tail -n +2 $(ECO2_SCAN_BASE) > $(ECO2_GATE_DIR)/final/chains_base.txt
