@@ -8,7 +8,8 @@ Release 1.2 is the tape-out database: release 1.1's final layout with 146 cluste
 Its function, ports, pins, ``ID`` (0x02) and every placed cell of 1.1 are unchanged.
 ``eco/spare_sites.py`` plans the clusters on 1.1's layout and ``eco/spares.tcl`` places, ties and routes them with every cell of 1.1 locked (run record Spare cells of release 1.2).
 The whole sign-off of its layout eco2-8 (signoff-eco2-1, in the work tree with the content of commit cd654ff) gave SIGNOFF PASS with 31 checks, with the lock compared, the frozen table kept and the provision's goals met, and every project step of 1.2 passed but the listed density check.
-The release run, one ``make signoff`` from a clean checkout for releases 1.0, 1.1 and 1.2, has not been made yet.
+One ``make signoff`` on a clean checkout of commit e94b8af, beside the locked limits (release run signoff-12, 2026-12-26, 327 minutes), rebuilt releases 1.0, 1.1 and 1.2 byte for byte (the layouts route-13, eco1-8 and eco2-8), gave SIGNOFF PASS for each (30, 31 and 31 checks, the lock compared in each, and for 1.1 and 1.2 the frozen table and the goals met), and passed every project step of the three but the two listed density checks (run record Spare cells of release 1.2, Release runs signoff-11 and signoff-12).
+Its figures equal those of signoff-eco2-1.
 
 Hand-off views of 1.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -24,7 +25,7 @@ Closed in 1.2
    :header-rows: 1
 
    * - Item
-     - Figure (signoff-eco2-1 and the project's steps on eco2-8)
+     - Figure (signoff-eco2-1 and the project's steps on eco2-8, equal in release run signoff-12)
    * - frozen: ports, pins, pin order, outline, placement, clock tree, logic
      - no change but the 292 spare flops, excepted by name
    * - the provision's size (goals)
@@ -45,6 +46,8 @@ Closed in 1.2
      - clean, no TopMetal2 shape
    * - gate-level TAP, self-test and scan benches, equivalence with 1.1's patched RTL
      - pass, equal
+   * - the release run: one ``make signoff`` from a clean checkout for 1.0, 1.1 and 1.2
+     - signoff-12 (commit e94b8af): SIGNOFF PASS for the three, every project step passed but the listed density checks; peak memory in use 43,783 MB
 
 Open in 1.2
 ~~~~~~~~~~~
@@ -58,9 +61,9 @@ Open in 1.2
    * - cell density by region at placement (``eco2-check-density`` in the pending list)
      - with the spares in 1.0's placement: 0.722 in the lane 1 address and lane 3 attribute thirds, 0.708 and 0.704 in two more, against 0.70
      - The spares add cells to every region, and the regions of 1.0 were over the bar already.
-   * - the release run
-     - not made
-     - One ``make signoff`` from a clean checkout signs off 1.0, 1.1 and 1.2 and takes four to five hours; it has not been run on the 1.2 commits.
+   * - time of the release run
+     - 327 minutes (signoff-12)
+     - The three sign-offs run one after the other at 6 jobs, since the memory allows one at a time, and took 94, 106 and 86 minutes, and the whole run more than the five hours set for it.
    * - surviving mutants 13 and 24
      - the mutation check passes with 28 of 30 and 20 of 20
      - as in 1.1

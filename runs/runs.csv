@@ -49,3 +49,5 @@ eco2-6,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0
 eco2-7,2026-12-25,see run record,spare cells placed and routed,0.174,0,0.041,0,0,,other cells beside the flops; reach 257.61 um over 250; dropped
 eco2-8,2026-12-25,cd654ff,spare cells placed and routed,0.174,0,0.041,0,0,3336368,146 clusters; 2774 cells (1.30%); reach 236.94 um; spread 84 um at most; 1317 nets rerouted; kept
 signoff-eco2-1,2026-12-26,cd654ff,whole sign-off of 1.2 in the work tree,0.1755,,0.0250,0,0,3336368,SIGNOFF PASS (31 passed; lock compared; frozen and goals met); own steps of 1.2 pass but eco2-check-density (open); 4321 s
+signoff-11,2026-12-26,28cfb11,make signoff from a clean checkout beside the locked limits (three releases),,,,,,,layouts and views built; no sign-off started because the steps' make looked for the scan definition in the synthesis folder; stopped after 56 min; not counted
+signoff-12,2026-12-26,e94b8af,make signoff from a clean checkout beside the locked limits (three releases),0.1755,,0.0250,0,0,3336368,HOME set to an empty folder; DEFs as route-13 eco1-8 eco2-8; 1.0 SIGNOFF PASS (30 passed; lock compared); 1.1 and 1.2 SIGNOFF PASS (31 passed each; lock compared; frozen and goals met); every own check view check gate bench and equivalence of the three passes but check-density and eco2-check-density (open); record rows unchanged; peak memory 43783 MB; 19591 s; exit 0

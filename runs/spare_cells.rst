@@ -67,6 +67,39 @@ The project's own steps of 1.2 ran in the work tree on the same layout, beside t
 The first run of ``eco2-check-views`` failed because the portable check took the spare map for a stray file in the hand-off folder; the step now names it as a view, and passed with the LEF pins equal to 1.0's and the models at most 1.0 ps optimistic against the flat block.
 The machine's memory in use reached 48.0 GB of 48.3 GB while the sign-off (7 jobs) ran beside three of the project's steps at once, which left no room to spare, so ``make signoff`` runs one step beside each sign-off, and the sign-off at 6 jobs.
 
+Release runs signoff-11 and signoff-12
+--------------------------------------
+
+signoff-11 cloned commit 28cfb11 into an empty folder beside the locked limits and ran ``make signoff SIGNOFF_FLAGS=--record`` with ``HOME`` set to an empty folder.
+It built the three layouts and their views, and the first own steps of 1.0 and 1.1 passed, but none of the three sign-offs started.
+The steps run under a make of their own, which inherits the exported ``NETLIST`` (the synthesis netlist), so it looked for 1.0's scan definition in the synthesis folder, where no rule makes it (``No rule to make target 'build/synth/tabouret_bcr.def'``); and the scan definitions of 1.1 and 1.2 were asked for before their layouts existed.
+Each sign-off then had a prerequisite that failed, and make, which goes on with the other steps, left all three out.
+The run was stopped after 56 minutes and is not counted.
+Commit e94b8af builds each release's scan definition from its routed layout, after that layout, and has the gate benches wait for it; built so under the same inherited ``NETLIST``, the three definitions came out in 51 seconds from signoff-11's layouts.
+
+signoff-12 cloned commit e94b8af into an empty folder beside the locked limits and ran ``make signoff SIGNOFF_FLAGS=--record`` once with ``HOME`` set to an empty folder, from synthesis to the last step of the three releases, on 2026-12-26.
+The final DEFs of 1.0, 1.1 and 1.2 equal those of the work tree byte for byte (route-13, eco1-8 and eco2-8), and so does the spare map.
+The record left ``runs/signoff.csv`` unchanged: every figure that it wrote equals the rows already recorded for route-13, eco1-8 (signoff-eco1-2) and eco2-8 (signoff-eco2-1).
+
+.. code-block:: text
+
+   SIGNOFF PASS tabouret_bcr: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS tabouret_bcr_eco1: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS tabouret_bcr_eco2: 31 passed; not applicable: levels, faults, record
+   signoff: peak memory in use 43783 MB
+   signoff: step check-density: 2
+   signoff: step eco2-check-density: 2
+   signoff: open in signoff/pending: check-density eco2-check-density
+   signoff: every step passed or is listed as open
+
+Every own check, view check, gate-level bench and equivalence proof of the three releases passed, with the figures of the work-tree runs, but the two density checks listed as open (0.716 in 1.0, 0.722 in 1.2).
+The sign-offs took 94, 106 and 86 minutes, one after the other at 6 jobs; the own steps ran beside them, one at a time, and the layouts and views of 1.1 and 1.2 were built as 1.0's sign-off began.
+The whole run took 19,591 s (327 minutes, 5.4 hours) and exited with 0; the machine's memory in use peaked at 43,783 MB of 48.3 GB.
+That is more than the five hours at most set for it.
+The sign-offs ran at 6 jobs and took 21, 44 and 14 minutes longer than the same sign-offs at 8 jobs (1.0 and 1.1 in signoff-10) and 7 jobs (1.2 in signoff-eco2-1).
+In each the clock check was the last long one, ending after 79 to 98 minutes, and the routing check ended 6 to 8 minutes after it.
+With the peak at 43,783 MB of 48.3 GB, more jobs a sign-off would leave little room beside an own step; no run at more jobs was made.
+
 Before and after
 ----------------
 
@@ -121,4 +154,4 @@ Failed or not checked
 - 115 of 146 clusters reach a free-running clock leaf with room that stays under 150 ps at typical with one more flop. The other 31, in the west strip, the lane 0 band and the lane register blocks above all, lie up to 1,118 um from one, because most leaves with room lie behind clock gates (Physical design, Clock room for a spare flop). A first version of the clock-room check, which took gated leaves and RAM clock feeds as well, gave 143 of 146.
 - The clock-room table names the nearest leaf of each cluster alone, so two clusters may name the same last free place.
 - No metal-only change was made on 1.2, so the procedure in Physical design, Metal-only changes on release 1.2, and the ``base_layers`` kind of the frozen table are described and not yet run.
-- The release run of 1.2, one ``make signoff`` from a clean checkout for all three releases, was not run in this session; the figures above come from the work tree.
+- The release run signoff-12 signed off the three releases from one clean checkout in 327 minutes, more than the five hours set for it.

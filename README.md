@@ -6,8 +6,8 @@ It holds 18 two-port RAMs, an AHB-Lite register slave, full scan in 16 chains, a
 
 **Release 1.2** (`doc/release.rst`) is the tape-out database: release 1.1's final layout with 146 clusters of spare cells (two reset scan flops, twelve gates, a delay cell, a buffer and five ties each) placed in free sites, so that a later fix can be made in the metal layers alone. Function, ports, pins, `ID` (0x02) and every placed cell of 1.1 are unchanged. `eco/spare_sites.py` plans the clusters by the data flow and by free room, and `eco/spares.tcl` places, ties and routes them with every cell of 1.1 locked (`runs/spare_cells.rst`, spare cells in `doc/physical.rst`).
 
-- Closed for 1.2 in the work tree: the whole sign-off of layout eco2-8 (signoff-eco2-1, content of commit cd654ff) gave SIGNOFF PASS with 31 checks passed and the lock compared, with the frozen table (ports, pins, pin order, outline, placement, clock tree and logic, the spare flops excepted by name) and the provision's goals met, and every project step of 1.2 passed: the own checks with the spare provision and the clock room, the view checks, the gate-level benches and equivalence with 1.1's patched RTL.
-- Open: the release run, one `make signoff` from a clean checkout for 1.0, 1.1 and 1.2, has not been made. Cell density by region at placement is over 0.70 in 1.0 (0.716) and with the spares of 1.2 (0.722) (`signoff/pending`, keys `check-density` and `eco2-check-density`). By the project's rule no release is therefore signed off in full.
+- Closed for 1.2: one `make signoff` from a clean checkout of commit e94b8af beside the locked limits (release run signoff-12, 327 minutes) rebuilt 1.0, 1.1 and 1.2 byte for byte and gave SIGNOFF PASS for each, 1.2 with 31 checks, and passed every project step of the three but the two listed density checks; its figures equal those of the work-tree sign-off of layout eco2-8 (signoff-eco2-1, content of commit cd654ff), which gave SIGNOFF PASS with 31 checks passed and the lock compared, with the frozen table (ports, pins, pin order, outline, placement, clock tree and logic, the spare flops excepted by name) and the provision's goals met, and every project step of 1.2 passed: the own checks with the spare provision and the clock room, the view checks, the gate-level benches and equivalence with 1.1's patched RTL.
+- Open: the release run took 327 minutes, more than the five hours set for it. Cell density by region at placement is over 0.70 in 1.0 (0.716) and with the spares of 1.2 (0.722) (`signoff/pending`, keys `check-density` and `eco2-check-density`). By the project's rule no release is therefore signed off in full.
 - Listed: two surviving mutants (13 and 24) of the mutation check, which passes with 28 of 30 and 20 of 20 (`runs/mutant_survivors.rst`).
 
 **Release 1.1** adds a trigger-only bit to each predicate (`PRED_CTRL` bit 1) as a functional ECO on 1.0's final layout, and was signed off from a clean checkout (signoff-10). **Release 1.0** carries the layout of route-13 (signoff-7). Their figures are in `doc/release.rst`.
@@ -15,7 +15,7 @@ It holds 18 two-port RAMs, an AHB-Lite register slave, full scan in 16 chains, a
 ![Routed layout: RAMs and the clock tree's routes](doc/layout.png)
 
 The RTL is frozen (`runs/rtl_freeze.rst`), and the outline with it: die 3,973.92 x 2,044.98 um (8.127 mm2), core 3,953.76 x 1,976.94 um at 62% utilization.
-Figures of release 1.2 below come from the sign-off signoff-eco2-1 and from the project's steps on the eco2-8 layout in the work tree, both on the content of commit cd654ff.
+Figures of release 1.2 below come from the sign-off signoff-eco2-1 and from the project's steps on the eco2-8 layout in the work tree, both on the content of commit cd654ff; the release run signoff-12 (commit e94b8af) gave the same layout and the same figures.
 
 | Target | Specification | Release 1.2 | Run |
 |---|---|---|---|
