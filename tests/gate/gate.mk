@@ -16,7 +16,7 @@ GATE_CELLS := $(GATE_DIR)/cells.v
 GATE_SOURCES := tb/bcr_tb_pkg.sv tests/gate/gate_tb.sv tests/gate/sg13g2_slgcp_1.v $(GATE_CELLS) \
     $(wildcard tb/models/*.v)
 
-.PHONY: gate gate-scan gate-scan-cut gate-bist gate-tap scan-def renew-scan-def
+.PHONY: gate gate-scan gate-scan-cut gate-bist gate-tap gate-status scan-def renew-scan-def
 gate: gate-tap gate-bist gate-scan gate-scan-cut
 
 # cells from Liberty, which leaves out the clock gate
@@ -57,6 +57,10 @@ gate-tap: $(GATE_NETLIST) $(GATE_CELLS)
 
 gate-bist: $(GATE_NETLIST) $(GATE_CELLS)
 	$(call gate_bench,bist,$(GATE_RUN)/bist.log,$(GATE_NETLIST))
+
+# the buffer-was-full bit of release 1.3 and later, so not part of gate
+gate-status: $(GATE_NETLIST) $(GATE_CELLS)
+	$(call gate_bench,status,$(GATE_RUN)/status.log,$(GATE_NETLIST))
 
 gate-scan: $(GATE_NETLIST) $(GATE_CELLS) $(SCAN_TABLE)
 	$(call gate_bench,scan,$(GATE_RUN)/scan.log,$(GATE_NETLIST) +scan_table=$(SCAN_TABLE))
