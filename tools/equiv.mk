@@ -16,6 +16,17 @@ EQUIV_SCAN_OUTPUTS := scan_out
 DROP_SCAN_OUTPUTS := sed -e '/^ *$(EQUIV_SCAN_OUTPUTS),$$/d' \
     -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}$(EQUIV_SCAN_OUTPUTS);$$/ wire \1$(EQUIV_SCAN_OUTPUTS);/'
 
+# A register of the RTL that a metal-only change keeps in a spare flop has the spare's name in the layout, and for
+# it eqcheck found no partner within its budget (release 1.3, INCONCLUSIVE after 1,108 s). EQUIV_REGISTER_MAP names
+# such flops, one a line as INSTANCE<TAB>REGISTER, and the copy of the netlist gives each the name of its register,
+# by which eqcheck pairs the others. A name changes no logic, so the proof still covers the whole netlist.
+EQUIV_REGISTER_MAP ?=
+EQUIV_RENAME = awk 'FNR == NR {if (split($$0, field, "\t") != 2) {print "equiv: line " FNR " of the register map is not INSTANCE<TAB>REGISTER"; failed = 1; exit 1} register[field[1]] = field[2]; next} \
+    $$2 in register && $$3 ~ /^\(/ {name = $$2; at = index($$0, " " name " "); renamed[name] = 1; \
+        $$0 = substr($$0, 1, at) "\\" register[name] " " substr($$0, at + length(name) + 1)} \
+    {print} \
+    END {if (failed) exit 1; for (name in register) if (!(name in renamed)) {print "equiv: " name " of the register map is no cell of the netlist"; exit 1}}'
+
 # eqcheck refuses paths through the build link, so the job names real paths
 EQUIV_REAL = $(realpath $(EQUIV_DIR))
 EQUIV_COMMA := ,
@@ -31,6 +42,8 @@ equiv: $(EQUIV_NETLIST) | $(EQUIV_DIR)/in
 	    --remove-port $(EQUIV_SCAN_OUTPUTS) --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/in/findings.txt \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || (tail -n 30 $(EQUIV_DIR)/ref.log; false)
 	$(DROP_SCAN_OUTPUTS) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	$(if $(EQUIV_REGISTER_MAP),$(EQUIV_RENAME) $(EQUIV_REGISTER_MAP) $(EQUIV_DIR)/in/net.v > $(EQUIV_DIR)/in/renamed.v \
+	    && mv $(EQUIV_DIR)/in/renamed.v $(EQUIV_DIR)/in/net.v || { tail -n 1 $(EQUIV_DIR)/in/renamed.v; false; })
 	@grep -q '^ wire .*$(EQUIV_SCAN_OUTPUTS);$$' $(EQUIV_DIR)/in/net.v \
 	    || (echo "equiv: $(EQUIV_SCAN_OUTPUTS) is still a port of $(EQUIV_NETLIST)"; false)
 	@printf '%s\n' \
