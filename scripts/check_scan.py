@@ -136,12 +136,37 @@ def trace(layout, chain, failures):
             return order
 
 
+def used_spares(path, failures):
+    """The spares that a metal-only change's plan lists as used."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        failures.append(f"can't read the plan {path}: {error.strerror}")
+        return set()
+    used = set()
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] != "# used":
+            continue
+        if len(fields) != 3 or not SPARE.match(fields[1]):
+            failures.append(f"plan line {number} can't be read: {line[:80]}")
+            continue
+        used.add(fields[1])
+    if not used:
+        failures.append(f"the plan {path} names no used spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan chains of a layout, traced from scan_in to scan_out")
     parser.add_argument("def_file")
+    parser.add_argument("--used", help="plan of a metal-only change, whose used spare flops belong on a chain")
     args = parser.parse_args()
     layout = Layout(args.def_file)
     failures = []
+    used = used_spares(args.used, failures) if args.used else set()
+    for name in sorted(used - set(layout.masters)):
+        failures.append(f"the plan uses {name}, which is not in the layout")
 
     chains = [trace(layout, chain, failures) for chain in range(CHAINS)]
     inputs = [name for name in layout.ports if re.match(r"scan_in\[\d+\]$", name)]
@@ -154,13 +179,17 @@ def main():
     if len(on_chain) != len(set(on_chain)):
         failures.append("an element is on more than one chain")
 
-    # spare flops stay off the chains
-    spares = {name for name in flops if SPARE.match(name)}
+    # Spare flops stay off the chains, but for those that the plan uses, which must be on one.
+    spares = {name for name in flops if SPARE.match(name) and name not in used}
     for chain, order in enumerate(chains):
         for inst in order:
             if inst in spares:
                 failures.append(f"spare flop {inst} is on chain {chain}")
-    left = flops - set(on_chain) - spares
+            elif inst in used:
+                print(f"used spare flop {inst} on chain {chain}")
+    for name in sorted(used & flops - set(on_chain)):
+        failures.append(f"used spare flop {name} is on no chain")
+    left = flops - set(on_chain) - spares - used
     if left:
         failures.append(f"{len(left)} scan flops are on no chain, such as {sorted(left)[0]}")
     plain = {name for name, master in layout.masters.items() if FLOP.match(master) and not SCAN_FLOP.match(master)}
@@ -170,7 +199,7 @@ def main():
     tap = len(plain) - len(outside)
     if tap != TAP_FLOPS:
         failures.append(f"the TAP controller has {tap} flops without scan, where {TAP_FLOPS} are planned")
-    print(f"{len(flops - spares)} scan flops on the chains, {tap} TAP flops off them")
+    print(f"{len(flops - spares - (used - set(on_chain)))} scan flops on the chains, {tap} TAP flops off them")
     print(f"{len(spares - set(on_chain))} spare flops off the chains")
     enable = [inst for inst in on_chain if inst in flops
               and not layout.reaches_port(layout.pin_net.get((inst, "SCE")), "scan_en")]

@@ -53,6 +53,33 @@ def pin_directions(path):
     return found
 
 
+def read_plan(path, failures):
+    """Used spares with their functions, freed cells with their notes, and the planned net of each pin."""
+    used, freed, pins = {}, {}, {}
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        failures.append(f"can't read the plan {path}: {error.strerror}")
+        return used, freed, pins
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] in ("# used", "# freed"):
+            if len(fields) != 3 or not fields[1] or not fields[2]:
+                failures.append(f"plan line {number} can't be read: {line[:80]}")
+            else:
+                (used if fields[0] == "# used" else freed)[fields[1]] = fields[2]
+        elif line.startswith("#") or not line.strip():
+            continue
+        elif len(fields) != 3 or not all(fields):
+            failures.append(f"plan line {number} can't be read: {line[:80]}")
+        else:
+            net = fields[2][len("new:"):] if fields[2].startswith("new:") else fields[2]
+            pins[(fields[0], fields[1])] = None if net == "none" else net
+    if not used:
+        failures.append(f"the plan {path} names no used spare")
+    return used, freed, pins
+
+
 def free_spans(low, high, covered):
     """The parts of [low, high] that no open interval of covered takes."""
     spans = []
@@ -123,6 +150,7 @@ def main():
     parser.add_argument("--marks", required=True, help="instances marked do-not-touch, one a line")
     parser.add_argument("--map", help="spare map to write")
     parser.add_argument("--regions", help="regions that must hold a cluster, comma separated")
+    parser.add_argument("--used", help="plan of a metal-only change: the spares it uses and the cells it frees")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR")
@@ -138,6 +166,7 @@ def main():
     layout = read_def(args.def_file)
     components = layout["components"]
     failures = []
+    used, freed, planned = read_plan(args.used, failures) if args.used else ({}, {}, {})
 
     rows = layout["rows"]
     if not rows:
@@ -204,6 +233,11 @@ def main():
     for name, (kind, key) in sorted(kind_of.items()):
         for pin, direction in sorted(directions.get(spares[name], {}).items()):
             net = pin_net.get((name, pin))
+            if name in used and (name, pin) in planned:
+                if net != planned[(name, pin)]:
+                    failures.append(f"used spare {name} pin {pin} is on {f'net {net}' if net else 'no net'}, where the "
+                                    f"plan puts it on {planned[(name, pin)] or 'no net'}")
+                continue
             if direction == "OUTPUT" and kind not in TIE_OUTPUT:
                 if net is not None:
                     failures.append(f"{name} pin {pin} is on net {net}")
@@ -224,7 +258,7 @@ def main():
                 failures.append(f"{name} pin {pin} is on {found} net {net}, where {kind} takes {wanted}")
     diodes = 0
     for name, (kind, key) in sorted(kind_of.items()):
-        if kind not in TIE_OUTPUT:
+        if kind not in TIE_OUTPUT or name in used:
             continue
         net = pin_net.get((name, TIE_OUTPUT[kind]))
         if net is None:
@@ -241,6 +275,24 @@ def main():
                                 f"cluster {label(key)}")
         if len(loads) > TIE_LOADS_MAX:
             failures.append(f"tie net {net} of {name} has {len(loads)} loads, over {TIE_LOADS_MAX}")
+
+    # the plan's cells
+    for name in sorted(used):
+        if name not in spares:
+            failures.append(f"the plan uses {name}, which is no spare of the layout")
+        elif not any(inst == name for inst, _ in planned):
+            failures.append(f"the plan uses {name} but connects none of its pins")
+    for inst, pin in sorted(planned):
+        if inst in spares and inst not in used:
+            failures.append(f"the plan connects {inst} pin {pin} but does not list {inst} as used")
+    for name in sorted(freed):
+        if name not in components or name in spares:
+            failures.append(f"the plan frees {name}, which is no cell of the layout outside the spares")
+            continue
+        for pin, direction in sorted(directions.get(components[name][0], {}).items()):
+            net = pin_net.get((name, pin))
+            if direction == "OUTPUT" and net is not None:
+                failures.append(f"freed cell {name} pin {pin} is on net {net}")
 
     # cluster positions and spread
     centres = {}
@@ -267,6 +319,13 @@ def main():
                 failures.append(f"{name} is {spread:.1f} um from the position of cluster {label(key)}, "
                                 f"over {SPREAD_MAX:.0f}")
 
+    # A used spare is no longer on offer, so the reach is measured from the cells still free.
+    free_positions = {}
+    for key, cells in sorted(clusters.items()):
+        placed = [centres[name] for name in cells.values() if name in centres and name not in used]
+        if placed:
+            free_positions[key] = (sum(p[0] for p in placed) / len(placed), sum(p[1] for p in placed) / len(placed))
+
     # regions that must hold a cluster
     required = args.regions.split(",") if args.regions else REQUIRED
     held = {key[0] for key in clusters}
@@ -287,24 +346,40 @@ def main():
 
     # table by region
     cell_area = {name: macros[master]["width"] * macros[master]["height"] for name, master in spares.items()}
-    print(f"{'region':<16}{'clusters':>9}{'cells':>7}{'area um2':>11}")
+    used_cells = {name for name in used if name in spares}
+    used_column = f"{'used':>6}" if args.used else ""
+    print(f"{'region':<16}{'clusters':>9}{'cells':>7}{'area um2':>11}{used_column}")
     for region in REGIONS:
         keys = [key for key in clusters if key[0] == region]
         if not keys:
             continue
         names = [name for key in keys for name in clusters[key].values()]
-        print(f"{region:<16}{len(keys):>9}{len(names):>7}{sum(cell_area[n] for n in names):>11.1f}")
+        used_column = f"{len(used_cells.intersection(names)):>6}" if args.used else ""
+        print(f"{region:<16}{len(keys):>9}{len(names):>7}{sum(cell_area[n] for n in names):>11.1f}{used_column}")
     spare_area = sum(cell_area.values())
     share = spare_area / base_area if base_area else 0.0
     print(f"{'total':<16}{len(clusters):>9}{len(spares):>7}{spare_area:>11.1f}  {100 * share:.2f}% of the "
           "standard-cell area")
     print(f"standard-cell area: {base_area:.1f} um2 in {base_cells} placed cells that are not spares, fill or decap")
     print(f"antenna diodes on tie nets: {diodes}")
+
+    # used spares count as logic, and the provision is what is left
+    used_area = sum(cell_area[name] for name in used_cells)
+    free_area = spare_area - used_area
+    if used_area + base_area:
+        share = free_area / (base_area + used_area)
+    if args.used:
+        used_clusters = {kind_of[name][1] for name in used_cells if name in kind_of}
+        print(f"used spares: {len(used_cells)} in {len(used_clusters)} clusters, {used_area:.1f} um2, "
+              f"freed cells: {len(freed)}")
+        print(f"unused spares: {len(spares) - len(used_cells)}, {free_area:.1f} um2, {100 * share:.2f}% of the "
+              "standard-cell area with the used spares in it")
     if not SHARE[0] <= share <= SHARE[1]:
-        failures.append(f"spare area is {100 * share:.2f}% of the standard-cell area, outside "
-                        f"{100 * SHARE[0]:.1f}% to {100 * SHARE[1]:.1f}%")
+        failures.append(f"{'unused spare' if args.used else 'spare'} area is {100 * share:.2f}% of the "
+                        f"standard-cell area, outside {100 * SHARE[0]:.1f}% to {100 * SHARE[1]:.1f}%")
 
     # reach over the rows, less blockages and RAMs
+    positions = free_positions
     if not positions:
         failures.append("no spare cluster is placed, so the reach can't be measured")
     else:
@@ -315,22 +390,32 @@ def main():
             nearest = min(positions, key=lambda k: abs(positions[k][0] - x) + abs(positions[k][1] - y))
             where = next((f" in the {name}" for name, box in floorplan_regions(boxes, core)
                           if box[0] <= x <= box[2] and box[1] <= y <= box[3]), "")
-            print(f"reach: {distance:.2f} um at ({x:.2f}, {y:.2f}){where}, nearest cluster {label(nearest)} "
-                  f"(limit {REACH_MAX:.0f})")
+            print(f"reach{' of the unused spares' if args.used else ''}: {distance:.2f} um at ({x:.2f}, {y:.2f})"
+                  f"{where}, nearest cluster {label(nearest)} (limit {REACH_MAX:.0f})")
             if distance > REACH_MAX:
                 failures.append(f"reach {distance:.2f} um at ({x:.2f}, {y:.2f}), over {REACH_MAX:.0f}")
 
+    # The map of a changed layout gives each spare's use, and lists the freed cells after the spares.
     if args.map:
         with open(args.map, "w") as table:
-            table.write(f"# generated by scripts/check_spares.py from {args.def_file}\n")
-            table.write("name\tcell\tx\ty\torientation\tregion\tcluster\n")
+            sources = f"{args.def_file} and {args.used}" if args.used else args.def_file
+            table.write(f"# generated by scripts/check_spares.py from {sources}\n")
+            table.write("name\tcell\tx\ty\torientation\tregion\tcluster" + ("\tuse\n" if args.used else "\n"))
             for name in sorted(spares):
                 master, x, y, orient = components[name]
                 match = SPARE_NAME.match(name)
                 place = f"{x:.3f}\t{y:.3f}\t{orient}" if x is not None else "-\t-\t-"
                 region, cluster = (match.group("region"), match.group("cluster")) if match else ("-", "-")
-                table.write(f"{name}\t{master}\t{place}\t{region}\t{cluster}\n")
-        print(f"spare map: {len(spares)} spares in {args.map}")
+                use = f"\t{used.get(name, '-')}" if args.used else ""
+                table.write(f"{name}\t{master}\t{place}\t{region}\t{cluster}{use}\n")
+            for name in sorted(freed):
+                if name not in components:
+                    continue
+                master, x, y, orient = components[name]
+                place = f"{x:.3f}\t{y:.3f}\t{orient}" if x is not None else "-\t-\t-"
+                table.write(f"{name}\t{master}\t{place}\t-\t-\tfreed: {freed[name]}\n")
+        freed_text = f" and {len(freed)} freed cells" if args.used else ""
+        print(f"spare map: {len(spares)} spares{freed_text} in {args.map}")
 
     for failure in failures:
         print(f"FAIL {failure}")

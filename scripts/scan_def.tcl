@@ -131,10 +131,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $table
 
-# every scan flop of the layout but the spares must be on exactly one chain
+# Every scan flop of the layout must be on exactly one chain, but for the spares. A spare flop that a metal-only
+# change has taken is named in SCAN_USED_SPARES and belongs on a chain too.
+set used_spares [expr {[info exists ::env(SCAN_USED_SPARES)] ? $::env(SCAN_USED_SPARES) : {}}]
 set placed 0
 foreach inst [$block getInsts] {
-    if {[string match ${scan_family}_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match ${scan_family}_* [[$inst getMaster] getName]] \
+        && (![string match spare_* $name] || $name in $used_spares)} {
         incr placed
     }
 }

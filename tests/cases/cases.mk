@@ -11,15 +11,26 @@ CASES_OUT = $(BUILD_DIR)/cases
 CASES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) RAM_MASTERS="$(RAM_MASTERS)" PDK_ROOT=$(PDK_ROOT)
 SCAN_CASES := scan_pass scan_unbalanced scan_lockup scan_plain scan_spare scan_spare_chained scan_spare_other
 SPARES_CASES := spares_pass spares_far spares_mix spares_tie spares_mark spares_name spares_spread spares_area
+MASK_CASES_FAIL := mask_layers_base mask_layers_cell mask_layers_empty mask_layers_missing
+MASK_CASES_PASS := mask_layers_metal mask_layers_same
+MASK_CASES_GENERATED := mask_layers_metal mask_layers_same mask_layers_base mask_layers_cell mask_layers_empty
 CASES_FAIL := hold_over scan_unbalanced scan_lockup scan_plain scan_spare_chained scan_spare_other topmetal2_over \
     route_miss route_log_missing pins_moved spares_far spares_mix spares_tie spares_mark spares_name spares_spread \
-    spares_area spares_region spares_marks_missing
-CASES_PASS := scan_pass scan_spare topmetal2_pass route_listed pins_same spares_pass
+    spares_area spares_region spares_marks_missing $(MASK_CASES_FAIL)
+CASES_PASS := scan_pass scan_spare topmetal2_pass route_listed pins_same spares_pass $(MASK_CASES_PASS)
+SPARES_USED_CASES := spares_used spares_used_untied
+CHAINS_CASES := chains_pass chains_other chains_swapped
+CASES_FAIL += spares_used_untied spares_used_plan scan_used_other scan_used_off chains_other chains_swapped
+CASES_PASS += spares_used scan_used chains_pass
 CASES := $(CASES_FAIL) $(CASES_PASS)
-.PHONY: check-cases-scripts $(addprefix case-,$(CASES))
+.PHONY: check-cases-scripts check-cases-mask-layers $(addprefix case-,$(CASES))
 
 check-cases-scripts: $(addprefix case-,$(CASES))
 	@echo "check-cases-scripts: $(words $(CASES_FAIL)) cases failed and $(words $(CASES_PASS)) passed, as expected"
+
+check-cases-mask-layers: $(addprefix case-,$(MASK_CASES_FAIL) $(MASK_CASES_PASS))
+	@echo "check-cases-mask-layers: $(words $(MASK_CASES_FAIL)) cases failed and $(words $(MASK_CASES_PASS)) passed," \
+	    "as expected"
 
 # generated inputs
 $(CASES_OUT)/scan_%.def: $(CASES_DIR)/gen_scan.py
@@ -33,6 +44,14 @@ $(CASES_OUT)/topmetal2_%.gds: $(CASES_DIR)/gen_topmetal2.py
 $(CASES_OUT)/spares_%.def $(CASES_OUT)/spares_%.marks: $(CASES_DIR)/gen_spares.py
 	@mkdir -p $(@D)
 	$(PYTHON) $< $* $(CASES_OUT)/spares_$*.def $(CASES_OUT)/spares_$*.marks
+
+$(CASES_OUT)/chains_%.before.def $(CASES_OUT)/chains_%.after.def: $(CASES_DIR)/gen_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $* $(CASES_OUT)/chains_$*.before.def $(CASES_OUT)/chains_$*.after.def
+
+$(CASES_OUT)/mask_layers_%.before.gds $(CASES_OUT)/mask_layers_%.after.gds: $(CASES_DIR)/gen_mask_layers.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $* $(CASES_OUT)/mask_layers_$*.before.gds $(CASES_OUT)/mask_layers_$*.after.gds
 
 # command of each case
 case-hold_over: CASE_RUN = $(PYTHON) scripts/check_hold.py $(CASES_DIR)/hold_over/tabouret_bcr.def
@@ -54,6 +73,35 @@ case-pins_moved case-pins_same: CASE_RUN = $(PYTHON) eco/same_pins.py $(CASES_DI
 case-route_miss case-route_listed: CASE_RUN = $(PYTHON) scripts/check_route.py $(CASES_DIR)/route_miss \
     --pending $(CASES_DIR)/$*.pending
 case-route_log_missing: CASE_RUN = $(PYTHON) scripts/check_route.py $(CASES_DIR)/route_miss --log layout.log
+$(addprefix case-,$(MASK_CASES_GENERATED)): case-mask_layers_%: $(CASES_OUT)/mask_layers_%.before.gds \
+    $(CASES_OUT)/mask_layers_%.after.gds
+$(addprefix case-,$(MASK_CASES_GENERATED)): CASE_RUN = $(PYTHON) eco/mask_layers.py $(CASES_OUT)/$*.before.gds \
+    $(CASES_OUT)/$*.after.gds --table $(CASES_OUT)/$*.tsv
+case-mask_layers_missing: $(CASES_OUT)/mask_layers_same.before.gds
+case-mask_layers_missing: CASE_RUN = $(PYTHON) eco/mask_layers.py $(CASES_OUT)/mask_layers_same.before.gds \
+    $(CASES_DIR)/mask_layers_missing.gds
+
+# A metal-only change's plan: its used spares may leave their ties, its used spare flop must be on a chain, and the
+# scan definition may gain that flop alone.
+$(addprefix case-,$(SPARES_USED_CASES)): case-spares_%: $(CASES_OUT)/spares_%.def $(CASES_OUT)/spares_%.marks
+$(addprefix case-,$(SPARES_USED_CASES)): CASE_RUN = $(PYTHON) scripts/check_spares.py $(CASES_OUT)/$*.def \
+    --marks $(CASES_OUT)/$*.marks --regions lane0_addr,merge,output --used $(CASES_DIR)/spares_used.plan \
+    --map $(CASES_OUT)/$*.map.tsv
+case-spares_used_plan: $(CASES_OUT)/spares_pass.def $(CASES_OUT)/spares_pass.marks
+case-spares_used_plan: CASE_RUN = $(PYTHON) scripts/check_spares.py $(CASES_OUT)/spares_pass.def \
+    --marks $(CASES_OUT)/spares_pass.marks --regions lane0_addr,merge,output --used $(CASES_DIR)/spares_used.plan
+case-scan_used: $(CASES_OUT)/scan_spare_chained.def
+case-scan_used: CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/scan_spare_chained.def \
+    --used $(CASES_DIR)/scan_used.plan
+case-scan_used_other: $(CASES_OUT)/scan_used_other.def
+case-scan_used_other: CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/scan_used_other.def \
+    --used $(CASES_DIR)/scan_used.plan
+case-scan_used_off: $(CASES_OUT)/scan_spare.def
+case-scan_used_off: CASE_RUN = $(PYTHON) scripts/check_scan.py $(CASES_OUT)/scan_spare.def \
+    --used $(CASES_DIR)/scan_used.plan
+$(addprefix case-,$(CHAINS_CASES)): case-chains_%: $(CASES_OUT)/chains_%.before.def $(CASES_OUT)/chains_%.after.def
+$(addprefix case-,$(CHAINS_CASES)): CASE_RUN = $(PYTHON) eco/scan_inserted.py $(CASES_OUT)/$*.before.def \
+    $(CASES_OUT)/$*.after.def --used $(CASES_DIR)/scan_used.plan
 
 $(addprefix case-,$(CASES_FAIL)): CASE_STATUS = 1
 $(addprefix case-,$(CASES_PASS)): CASE_STATUS = 0

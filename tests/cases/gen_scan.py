@@ -8,17 +8,18 @@ SCAN_FLOP = "sg13g2_sdfrbpq_1"
 # chain 3 is the long one, and chain 0 turns from clk_core to tck half-way
 LONG_CHAIN = 3
 LONG_LENGTH = {"pass": 51, "unbalanced": 52, "lockup": 51, "plain": 51, "spare": 51, "spare_chained": 51,
-               "spare_other": 51}
+               "spare_other": 51, "used_other": 51}
 TAP_FLOPS = 49
 PLAIN_FLOP = "sg13g2_dfrbpq_1"
 CROSSING_CHAIN = 0
 CROSSING_AT = LENGTH // 2
 
-# spare flops with every input on a tie cell of their cluster, and one stitched into chain 5 in the chained case
+# Spare flops have every input on a tie cell of their cluster. One is stitched into chain 5 in the chained case,
+# which a plan can name as used, and a second one into chain 7 in the used_other case.
 SPARE_CLUSTERS = ["merge_0", "tap_0", "lane2_fifo_1"]
 SPARE_PINS = ["D", "SCD", "SCE", "CLK", "RESET_B"]
-CHAINED_SPARE = "spare_merge_0_flop1"
-CHAINED_AT = (5, 20)
+CHAINED = {"spare_chained": {(5, 20): "spare_merge_0_flop1"},
+           "used_other": {(5, 20): "spare_merge_0_flop1", (7, 30): "spare_tap_0_flop0"}}
 
 
 class Netlist:
@@ -76,13 +77,14 @@ def build(case):
                 net = "hold1_x"
                 netlist.connect(net, "hold1", "X")
 
-            if case == "spare_chained" and (chain, index) == CHAINED_AT:
-                netlist.add(CHAINED_SPARE, SCAN_FLOP)
-                netlist.connect(net, CHAINED_SPARE, "SCD")
-                netlist.connect(clock, CHAINED_SPARE, "CLK")
-                netlist.connect("scan_en_buf", CHAINED_SPARE, "SCE")
-                net = f"{CHAINED_SPARE}_q"
-                netlist.connect(net, CHAINED_SPARE, "Q")
+            spare = CHAINED.get(case, {}).get((chain, index))
+            if spare:
+                netlist.add(spare, SCAN_FLOP)
+                netlist.connect(net, spare, "SCD")
+                netlist.connect(clock, spare, "CLK")
+                netlist.connect("scan_en_buf", spare, "SCE")
+                net = f"{spare}_q"
+                netlist.connect(net, spare, "Q")
 
             netlist.add(flop, SCAN_FLOP)
             netlist.connect(net, flop, "SCD")
@@ -100,13 +102,13 @@ def build(case):
         netlist.add(flop, PLAIN_FLOP)
         netlist.connect("tck", flop, "CLK")
 
-    if case.startswith("spare"):
+    if case.startswith(("spare", "used")):
         for cluster in SPARE_CLUSTERS:
             for index in range(2):
                 tie, flop = f"spare_{cluster}_tielo{index}", f"spare_{cluster}_flop{index}"
                 netlist.add(tie, "sg13g2_tielo")
                 netlist.connect(f"spare_{cluster}_lo{index}", tie, "L_LO")
-                if flop == CHAINED_SPARE and case == "spare_chained":
+                if flop in CHAINED.get(case, {}).values():
                     netlist.connect(f"spare_{cluster}_lo{index}", flop, "D")
                     netlist.connect(f"spare_{cluster}_lo{index}", flop, "RESET_B")
                     continue

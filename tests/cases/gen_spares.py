@@ -28,7 +28,7 @@ INPUTS = {"sg13g2_sdfrbpq_1": ["D", "SCD", "SCE", "CLK", "RESET_B"], "sg13g2_mux
 TIE_LOADS = 8
 
 CLUSTERS = {"lane0_addr_0": (130.0, 120.0), "merge_0": (1020.0, 120.0), "output_0": (1180.0, 120.0)}
-CASES = ["pass", "far", "mix", "tie", "mark", "name", "spread", "area"]
+CASES = ["pass", "far", "mix", "tie", "mark", "name", "spread", "area", "used", "used_untied"]
 
 
 def site_x(site):
@@ -112,6 +112,10 @@ def tie_cluster(layout, case, cluster, cells):
         (high if cell.startswith(("nand", "and")) else low).extend((inst, pin) for pin in pins)
     if case == "tie" and cluster == "merge_0":
         low.remove((f"spare_{cluster}_xor0", "B"))
+    if case.startswith("used") and cluster == "merge_0":
+        low.remove((f"spare_{cluster}_inv0", "A"))
+    if case == "used_untied" and cluster == "merge_0":
+        low.remove((f"spare_{cluster}_inv1", "A"))
     for index in range(0, len(low), TIE_LOADS):
         net = f"spare_{cluster}_lo{index // TIE_LOADS}"
         layout.connect(net, f"spare_{cluster}_tielo{index // TIE_LOADS}", "L_LO")
@@ -159,6 +163,17 @@ def build(case):
     if case == "tie":
         layout.connect("u_logic.n0", "spare_merge_0_inv0", "Y")
         layout.connect("u_logic.n0", logic[0], "A")
+
+    # A metal-only change puts one spare inverter between two logic cells, as tests/cases/spares_used.plan lists it.
+    # In the untied case a second inverter leaves its tie for a logic net that the plan does not name.
+    if case.startswith("used"):
+        layout.connect("u_logic.n1", logic[1], "X")
+        layout.connect("u_logic.n1", "spare_merge_0_inv0", "A")
+        layout.connect("u_logic.n0", "spare_merge_0_inv0", "Y")
+        layout.connect("u_logic.n0", logic[0], "A")
+    if case == "used_untied":
+        layout.connect("u_logic.n2", logic[2], "X")
+        layout.connect("u_logic.n2", "spare_merge_0_inv1", "A")
 
     x1, y1 = site_x(SITES), CORE_Y + ROWS * ROW_HEIGHT
     die = (round((x1 + CORE_X) * UNITS), round((y1 + CORE_Y) * UNITS))
