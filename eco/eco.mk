@@ -241,3 +241,4 @@ eco2-equiv: $(ECO1_SYNTH_DIR)/$(TOP).v
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_HANDOFF_DIR)/views.sha
 	PYTHONPATH=scripts $(PYTHON) scripts/spare_picture.py $(ECO2_FINAL_DIR)/$(TOP).def $(ECO2_SPARE_MAP) doc/spares.png
+include eco/eco3.mk
