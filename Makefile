@@ -157,7 +157,7 @@ ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 # the own checks on their small bad and good cases
-ci-cases: check-cases-scripts check-cases-views
+ci-cases: check-cases-scripts check-cases-views check-cases-release-digests
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
@@ -165,6 +165,7 @@ ci-bench:
 ci-benches:
 	$(MAKE) ci-bench
 	$(MAKE) ci-eco1
+	$(MAKE) ci-eco3
 
 # release 1.1: the patches applied, the model tests, and the bench with mutants and coverage on the patched RTL
 ci-eco1: eco1-sources
@@ -193,17 +194,30 @@ ci-early: place
 ci-equiv: route
 	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
 
-# The whole sign-off of releases 1.0, 1.1 and 1.2 on layouts rebuilt from the checkout, each followed by the
-# project's own checks, the checks of the hand-off views, the gate-level benches and equivalence. The sign-offs run
-# one at a time, since each takes up to 36 GB, and the other steps and the builds run beside them as make -j 2
-# allows. Every step runs to its end and leaves its log and exit code in SIGNOFF_STEP_DIR. An own check whose step
-# name stands as a key in signoff/pending is reported as open; any other miss fails the target, which names every
-# step that failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
+# The whole sign-off of each release in SIGNOFF_RELEASES on layouts rebuilt from the checkout, each followed by the
+# project's own checks, the checks of the hand-off views, the gate-level benches and equivalence. Every other release
+# is rebuilt, and its final DEF, GDS and netlist are held to the digests of its release run (step rebuilt-RELEASE).
+# Every step runs to its end and leaves its log and exit code in SIGNOFF_STEP_DIR. An own check whose step name
+# stands as a key in signoff/pending is reported as open; any other miss fails the target, which names every step
+# that failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
+RELEASES := 1.0 1.1 1.2 1.3
+SIGNOFF_RELEASES ?= 1.3
 SIGNOFF_PENDING := signoff/pending
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEP_DIR := $(BUILD_DIR)/signoff-steps
-SIGNOFF_STEP_JOBS := 6
+
+ifneq ($(filter-out $(RELEASES),$(SIGNOFF_RELEASES)),)
+$(error SIGNOFF_RELEASES names $(filter-out $(RELEASES),$(SIGNOFF_RELEASES)), which is not one of $(RELEASES))
+endif
+
+# The sign-offs run one at a time with one make job beside them, at 6 jobs each where several releases are signed
+# off (43,783 MB at most in signoff-12; 7 jobs beside three steps filled the 48 GB) and at 8 where one is.
 SIGNOFF_PARALLEL := 2
+ifeq ($(words $(sort $(SIGNOFF_RELEASES))),1)
+SIGNOFF_STEP_JOBS := 8
+else
+SIGNOFF_STEP_JOBS := 6
+endif
 
 # The sign-off's LVS crashes without a writable home folder, so make signoff refuses to start without one.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
@@ -220,11 +234,23 @@ SIGNOFF_OWN_ECO1 := $(addprefix $(ECO1)-,check-power-runs $(filter-out $(SIGNOFF
     $(SIGNOFF_AFTER))
 SIGNOFF_OWN_ECO2 := $(addprefix $(ECO2)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(ECO2_CHECKS)) \
     check-density gate equiv $(SIGNOFF_AFTER))
-SIGNOFF_STEPS := sign-off $(SIGNOFF_OWN) $(ECO1)-sign-off $(SIGNOFF_OWN_ECO1) $(ECO2)-sign-off $(SIGNOFF_OWN_ECO2)
+SIGNOFF_OWN_ECO3 := $(addprefix $(ECO3)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(ECO3_CHECKS)) \
+    check-density gate equiv check-layers $(SIGNOFF_AFTER))
+
+SIGNOFF_STEPS_1.0 := sign-off $(SIGNOFF_OWN)
+SIGNOFF_STEPS_1.1 := $(ECO1)-sign-off $(SIGNOFF_OWN_ECO1)
+SIGNOFF_STEPS_1.2 := $(ECO2)-sign-off $(SIGNOFF_OWN_ECO2)
+SIGNOFF_STEPS_1.3 := $(ECO3)-sign-off $(SIGNOFF_OWN_ECO3)
+SIGNOFF_STEPS := $(foreach release,$(RELEASES),\
+    $(if $(filter $(release),$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS_$(release)),rebuilt-$(release)))
+SIGNOFF_RUNS := $(filter %sign-off,$(SIGNOFF_STEPS))
+
 chain_steps = $(if $(word 2,$(1)),$(eval step-$(word 2,$(1)): | step-$(word 1,$(1)))$(call chain_steps,$(wordlist 2,$(words $(1)),$(1))))
+$(call chain_steps,$(SIGNOFF_RUNS))
 $(call chain_steps,$(SIGNOFF_OWN))
 $(call chain_steps,$(SIGNOFF_OWN_ECO1))
 $(call chain_steps,$(SIGNOFF_OWN_ECO2))
+$(call chain_steps,$(SIGNOFF_OWN_ECO3))
 
 # release 1.0. The scan definition is built by a make of its own with the routed netlist named, since NETLIST is
 # exported and a step's make would otherwise take the synthesis netlist's folder; the gate benches read it too, so
@@ -234,7 +260,7 @@ final-scan-def: $(FINAL_DIR)/$(TOP).odb
 	$(MAKE) scan-def NETLIST=$(FINAL_DIR)/$(TOP).v
 
 step-sign-off: STEP = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
-step-sign-off: handoff final-scan-def
+step-sign-off: final final-scan-def
 $(addprefix step-,$(CHECKS) check-power-runs): step-%: handoff
 $(addprefix step-,$(CHECKS) check-power-runs): STEP = $(MAKE) $* CHECK_LAYOUT_DIR=$(FINAL_DIR) SIGNOFF_IR_DIR=$(BUILD_DIR)/signoff/$(TOP)/ir
 step-check-power step-check-views: step-sign-off
@@ -244,21 +270,79 @@ step-gate: STEP = $(MAKE) -k gate NETLIST=$(FINAL_DIR)/$(TOP).v
 step-equiv: handoff
 step-equiv: STEP = $(MAKE) equiv EQUIV_LAYOUT=$(FINAL_DIR)/$(TOP).def
 
-# release 1.1, signed off after 1.0
+# release 1.1
 step-$(ECO1)-sign-off: STEP = $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
-step-$(ECO1)-sign-off: eco1-handoff eco1-scan-def eco1-synth | step-sign-off
+step-$(ECO1)-sign-off: eco1-final eco1-scan-def eco1-synth
 $(addprefix step-$(ECO1)-,$(ECO1_CHECKS) check-power-runs check-views gate): eco1-handoff eco1-sources
 step-$(ECO1)-gate: eco1-scan-def
 step-$(ECO1)-check-power step-$(ECO1)-check-views: step-$(ECO1)-sign-off
 step-$(ECO1)-equiv: eco1-handoff eco1-synth
 
-# release 1.2, signed off after 1.1
+# release 1.2. The 1.3 layout runs the clock-room check of 1.2 in its check folder, so the own steps of 1.2 wait for it.
 step-$(ECO2)-sign-off: STEP = $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
-step-$(ECO2)-sign-off: eco2-handoff eco2-scan-def eco1-synth | step-$(ECO1)-sign-off
+step-$(ECO2)-sign-off: eco2-final eco2-scan-def eco1-synth
 $(addprefix step-$(ECO2)-,$(ECO2_CHECKS) check-power-runs check-density check-views gate): eco2-handoff eco1-sources
 step-$(ECO2)-gate: eco2-scan-def
 step-$(ECO2)-check-power step-$(ECO2)-check-views: step-$(ECO2)-sign-off
 step-$(ECO2)-equiv: eco2-handoff eco1-synth
+step-$(ECO2)-check-power-runs: | $(ECO3_FINAL_DIR)/$(TOP).odb
+
+# release 1.3. Its view checks hold the LEF pins to those of 1.0, so 1.0's views are made too.
+step-$(ECO3)-sign-off: STEP = $(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
+step-$(ECO3)-sign-off: eco3-final eco3-scan-def eco3-synth
+$(addprefix step-$(ECO3)-,$(ECO3_CHECKS) check-power-runs check-density check-layers gate): eco3-final eco3-sources
+step-$(ECO3)-gate: eco3-scan-def
+step-$(ECO3)-check-power step-$(ECO3)-check-views: step-$(ECO3)-sign-off
+step-$(ECO3)-check-views: eco3-handoff handoff
+step-$(ECO3)-equiv: eco3-final eco3-synth
+
+# digests of the released layouts
+RELEASE_DIGESTS := signoff/release_digests.tsv
+DIGEST_RELEASES := 1.0 1.1 1.2
+RELEASE_FINAL_1.0 := $(FINAL_DIR)
+RELEASE_FINAL_1.1 := $(ECO1_FINAL_DIR)
+RELEASE_FINAL_1.2 := $(ECO2_FINAL_DIR)
+RELEASE_FINAL_1.3 := $(ECO3_FINAL_DIR)
+release_files = $(foreach suffix,def gds v,$(1):$(patsubst $(BUILD_DIR)/%,%,$(RELEASE_FINAL_$(1)))/$(TOP).$(suffix))
+
+step-rebuilt-1.0: $(FINAL_DIR)/$(TOP).gds
+step-rebuilt-1.1: $(ECO1_FINAL_DIR)/$(TOP).gds
+step-rebuilt-1.2: $(ECO2_FINAL_DIR)/$(TOP).gds
+step-rebuilt-1.3: $(ECO3_FINAL_DIR)/$(TOP).gds
+$(addprefix step-rebuilt-,$(RELEASES)): STEP = $(PYTHON) scripts/release_digests.py check $(RELEASE_DIGESTS) \
+    $(BUILD_DIR) $(call release_files,$(patsubst rebuilt-%,%,$*))
+
+# The table is renewed only on request, from the layouts in the build folder as they stand, after a release run.
+.PHONY: renew-release-digests
+renew-release-digests:
+	$(PYTHON) scripts/release_digests.py renew $(RELEASE_DIGESTS) $(BUILD_DIR) \
+	    $(foreach release,$(DIGEST_RELEASES),$(call release_files,$(release)))
+
+# the digest check on its small good and bad cases, run by the case rule of tests/cases/cases.mk with the lists given
+# on make's command line
+RELEASE_DIGEST_CASES_FAIL := release_digests_changed release_digests_missing release_digests_unchecked \
+    release_digests_undigested
+RELEASE_DIGEST_CASES_PASS := release_digests_same release_digests_stamped
+RELEASE_DIGEST_CASE_CHECK = $(PYTHON) scripts/release_digests.py check $(CASES_DIR)/release_digests.tsv
+.PHONY: check-cases-release-digests
+
+check-cases-release-digests:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) CASES_FAIL="$(RELEASE_DIGEST_CASES_FAIL)" \
+	    CASES_PASS="$(RELEASE_DIGEST_CASES_PASS)" $(addprefix case-,$(RELEASE_DIGEST_CASES_FAIL) $(RELEASE_DIGEST_CASES_PASS))
+	@echo "check-cases-release-digests: $(words $(RELEASE_DIGEST_CASES_FAIL)) cases failed and" \
+	    "$(words $(RELEASE_DIGEST_CASES_PASS)) passed, as expected"
+
+$(CASES_OUT)/release_digests_%/final/$(TOP).def: $(CASES_DIR)/gen_release_digests.py
+	$(PYTHON) $< $* $(CASES_OUT)/release_digests_$*
+
+$(addprefix case-release_digests_,same stamped changed missing): case-%: $(CASES_OUT)/%/final/$(TOP).def
+$(addprefix case-release_digests_,same stamped changed missing): CASE_RUN = $(RELEASE_DIGEST_CASE_CHECK) \
+    $(CASES_OUT)/$* $(call release_files,1.0)
+case-release_digests_unchecked case-release_digests_undigested: $(CASES_OUT)/release_digests_same/final/$(TOP).def
+case-release_digests_unchecked: CASE_RUN = $(RELEASE_DIGEST_CASE_CHECK) $(CASES_OUT)/release_digests_same \
+    $(filter-out %.v,$(call release_files,1.0))
+case-release_digests_undigested: CASE_RUN = $(RELEASE_DIGEST_CASE_CHECK) $(CASES_OUT)/release_digests_same \
+    $(call release_files,1.1)
 
 # A step target never fails and leaves no file, so that make runs it every time and runs what follows it.
 step-%:
@@ -268,11 +352,14 @@ step-%:
 	echo $$status > $(SIGNOFF_STEP_DIR)/$*.status; \
 	echo "signoff: step $* exited with $$status after $$(( ($$(date +%s) - start) / 60 )) min"
 
-# Peak memory of the machine is sampled every 5 s while the steps run.
+# Peak memory of the machine is sampled every 5 s while the steps run. The sign-offs are named first, so that make
+# builds their inputs ahead of the other steps'.
 signoff:
 	rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
+	@echo "signoff: in full $(or $(SIGNOFF_RELEASES),none); held to $(RELEASE_DIGESTS):" \
+	    "$(or $(filter-out $(SIGNOFF_RELEASES),$(RELEASES)),none)"
 	@sh scripts/peak_memory.sh $(SIGNOFF_STEP_DIR)/peak_memory.txt & sampler=$$!; \
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix step-,$(SIGNOFF_STEPS)); \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix step-,$(SIGNOFF_RUNS) $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))); \
 	kill $$sampler; echo "signoff: peak memory in use $$(cat $(SIGNOFF_STEP_DIR)/peak_memory.txt) MB"
 	@failed=""; open=""; \
 	for name in $(SIGNOFF_STEPS); do \
