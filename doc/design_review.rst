@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Each row is a fault that the plan's review showed with a failing case, and the plan and the specification were changed as the fix column says.
 Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan, rows E1 to E11 from the review of release 1.1, and rows P1 to P8 from the review of release 1.2's spare cells.
+Rows M1 to M10 give the risks of release 1.3's metal-only change, each with the check that covers it.
 A run named in the last column is a testbench run (``test=NAME``) or a flow run.
 
 .. list-table::
@@ -237,3 +238,69 @@ The rows below are the cases that need a change or a test of their own.
      - low
      - Antenna repair runs on the tie nets alone, with every net of 1.1 marked; it found nothing to repair.
      - the sign-off antenna and routing checks of 1.2, ``[frozen]`` placement and clock tree
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 (ID version 0x03) adds ``STATUS`` bit 5 and the new version codes to release 1.2's final layout with 13 of its spare cells, joined in Metal1 to Metal5 and Via1 to Via4 (Integration notes, Release 1.3).
+The connections are planned on 1.2's netlist by ``eco/metal_plan.py``, which finds each net that the change reads by its function over named registers and takes the spare cells from clusters near the logic they join.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - Mask layers. A shape that the edit leaves on a layer other than Metal1 to Metal5 and Via1 to Via4, such as the base layers of a moved cell, a filler taken out or a jumper through TopVia1, makes a mask of 1.2 wrong that the chip means to use again.
+     - high
+     - The edit changes wires and vias alone. The 1.3 GDS is compared with 1.2's layer by layer, and a difference on any other layer fails.
+     - ``make eco3-check-layers`` (``eco/mask_layers.py``), whose table lists the layers that changed
+   * - M2
+     - Placement. Legalization, a hold buffer or an antenna diode would add, move or resize a cell, and a filler taken out for it changes the base layers as a moved gate does.
+     - high
+     - The edit places nothing. The sign-off's ``[frozen]`` table starts from 1.2's final layout and keeps ``placement`` and ``base_layers`` (the same cells in the same places, fill too) with the ports, pins, pin order, outline, clock tree and logic, and names the used spares one by one under ``except``. Its goals hold the cells added, removed, moved and resized to 0.
+     - the sign-off frozen check and goals of 1.3 (``signoff/tabouret_bcr_eco3.toml``)
+   * - M3
+     - Clock leaf. The flop becomes a sink of a ``clk_core`` leaf. Behind a clock gate it would miss cycles in which the buffer is full, and on a leaf near its limit one more flop takes the pin slew over 150 ps at the typical corner or moves the skew of the flops beside it.
+     - medium
+     - The plan gives the flop the free-running leaf that 1.2's clock-room table names for its cluster, and takes the cluster among those whose leaf stays under 150 ps with one more flop.
+     - ``make eco3-check-clocks`` (insertion, skew and RAM clock advance in every mode and corner on the 1.3 layout), and ``make eco3-check-clock-room``, which prints the leaf's pin slews on the 1.3 layout beside the prediction of 1.2's table
+   * - M4
+     - Scan. The flop holds state of the function, so off the chains its set and clear logic cannot be tested by scan, while 1.2's scan check fails on a spare flop on a chain. Stitched next to a flop of another leaf or domain, it would need a lockup latch or risk hold in shift.
+     - medium
+     - The flop is stitched just ahead of the nearest scan flop of its own leaf, and takes that flop's scan input and scan enable. The scan check is given the plan, knows the flop by name, fails if it is on no chain or another spare flop is on one, and holds the longest chain within 1.02 times the shortest. The 1.3 scan definition must equal 1.2's with that flop inserted and nothing else changed.
+     - ``make eco3-check-scan``, ``make eco3-scan-def`` (``eco/scan_inserted.py``), the gate-level scan bench of ``make eco3-gate``, and hold in the shift mode at the 1.3 sign-off
+   * - M5
+     - Reset. The spare flop's ``RESET_B`` is tied low in 1.2. Joined to the wrong reset net, bit 5 would be cleared by ``hresetn`` or kept through ``rst_core_n``, against the interface.
+     - medium
+     - The flop takes the reset net of the scan flop beside it on its leaf. The plan script fails unless that net, behind its buffers, is the core reset net of ``u_core_regs``.
+     - ``eco/metal_plan.py``, the bench's status run (cleared by ``rst_core_n``, kept through ``hresetn``, ``trst_n`` and a self-test), which the sign-off also runs on the 1.3 netlist, and equivalence of the 1.3 netlist with the patched RTL (``make eco3-equiv``)
+   * - M6
+     - Hold. The new paths are short, the flop's output to its neighbour's scan input in shift above all, and no hold buffer can be added, since the placement is frozen.
+     - medium
+     - None unless the slack check finds a miss, which a spare delay cell of the cluster would then mend. The worst hold of 1.3 must be no lower than that of 1.2, +0.025 ns.
+     - the sign-off slack check of 1.3 at the fast corner, every mode
+   * - M7
+     - Antennas. The new wires join spare gate inputs to nets of 1.2, and a long new wire on a low metal can break the antenna rule at those gates, where the usual repair, a diode, adds a cell.
+     - low
+     - Antenna faults are mended by jumpers to a higher metal alone, and no diode is added.
+     - the sign-off antenna check of 1.3, and its goal ``cells_added`` 0
+   * - M8
+     - Four-state start. Off its reset tie, the flop powers up X in four-state simulation, and its output feeds the ``STATUS`` read data and its own next state, so an X would stay until something clears it.
+     - low
+     - The flop is on the core reset (M5), so it is 0 from the first ``rst_core_n``, before any access can read it.
+     - the sign-off gate-level simulation of every bench run on the 1.3 netlist from random starts and from all ones, and the gate-level status run of ``make eco3-gate``, which starts from X and reads ``STATUS`` 0x9 after reset
+   * - M9
+     - Version codes. ``ID`` left at 0x02 or IDCODE left at ``0x10BC2001`` lets software and the test program take a 1.3 block for a 1.2 block.
+     - medium
+     - ``ID`` bit 8 is set in the read data while ``ID`` is read, through a spare OR beside the read pipeline. IDCODE bit 29 takes a spare NAND and bit 28 a spare inverter of the TAP's cluster, and the two cells of 1.2 that fed those bits keep their inputs and drive nothing.
+     - the bench phases that read ``ID`` 0x03 and IDCODE ``0x20BC2001``, the TAP run of ``make eco3-gate`` and the ``ID`` reads of its status run, equivalence with the patched RTL, and ``make eco3-check-spares`` (the freed cells' outputs open)
+   * - M10
+     - Test program. One chain of 1.3 holds a flop more than in 1.2, so 1.2's scan definition loaded into a 1.3 block puts every pattern of that chain one bit out. With IDCODE unchanged, a tester that reaches the block through the TAP alone could not tell the two apart (E10).
+     - medium
+     - The IDCODE version field becomes 2. Test logic gives the scan definition for each release, picked by IDCODE, and 1.0 to 1.2 by the chip's own records or by ``ID``.
+     - Test logic, Scan chains, and the TAP runs of M9

@@ -9,7 +9,7 @@ The ports and registers are specified in the interface document, and the floorpl
 
 The figures below come from the route-13 layout, built by the flow at commit 731313c, unless a section names another run.
 Sign-off figures are from the whole sign-off of that layout (signoff-6).
-Release 1.1 is a functional change made as an ECO on that layout, and what it changes for the chip is given in Release 1.1.
+Release 1.1 is a functional change made as an ECO on that layout, and what it and releases 1.2 and 1.3 change for the chip is given in a section for each.
 
 Clocks
 ------
@@ -568,7 +568,7 @@ A match of a trigger-only predicate raises its trigger flag at the same latency 
 The front end may therefore set the bit on predicates that it uses only as triggers on frequent bus events, such as a polling loop or a status read.
 Their matches then cost nothing at the record output, and only stored records count against the rate of one record every three cycles (Memory controller).
 With every trigger-only bit 0 the block behaves at its ports and registers as release 1.0, apart from ``ID``.
-The TAP's IDCODE stays ``0x10BC2001``, so software tells the releases apart by ``ID``.
+The TAP's IDCODE stays ``0x10BC2001`` in releases 1.0 to 1.2, so software tells these releases apart by ``ID``.
 
 The ports, the pins and their order, the outline and the LEF abstract do not change, so the block takes the same place and connections in the chip.
 The views that follow from the gates and the layout are new: the Liberty timing models, the netlist, the SPEF, the SDC of each mode, the GDS and the scan definition.
@@ -614,3 +614,21 @@ Its function, ports, registers, ``ID`` (version 0x02) and every placed cell of 1
 The ports, the pins and their order, the outline and the LEF abstract do not change, and neither do the scan chains: ``doc/scan_chains_1.2.def`` equals ``doc/scan_chains_1.1.def`` below its title line, so the scan patterns of 1.1 stand.
 The GDS, netlist, SPEF and Liberty timing models of 1.2 replace those of 1.1, since the spares add cells, tie nets and the rerouted neighbours.
 ``make eco2-handoff`` builds them into ``build/eco2/handoff``, with the spare map ``tabouret_bcr_spares.tsv`` (name, cell, place, region and cluster of every spare) for the chip's own records of metal-only changes.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change on release 1.2's final layout, made with 13 of its spare cells.
+Every cell of 1.2, fill included, stays in its place, and only Metal1 to Metal5 and Via1 to Via4 change.
+The two cells of 1.2 that drove bits 28 and 29 of IDCODE keep their inputs and drive nothing.
+
+For software, ``ID`` reads version 0x03 (0x0BC2_030A with NPRED 10), and ``STATUS`` bit 5 (buffer was full, write 1 to clear) shows that the record buffer has been full since software last cleared it (Interface, Buffer was full).
+Every other register, and the block at its ports, behave as in 1.2.
+For test, IDCODE reads ``0x20BC2001``, and the flop of bit 5 is on a scan chain, which is one flop longer than in 1.2.
+The scan patterns are therefore generated again from the 1.3 netlist and ``doc/scan_chains_1.3.def``, and the test program picks the scan definition by IDCODE (Test logic, Scan chains).
+
+Only the masks of Metal1 to Metal5 and Via1 to Via4, with their fill, are made again, and the base-layer masks of 1.2 serve.
+``make eco3-check-layers`` (``eco/mask_layers.py``) compares the 1.3 GDS with 1.2's layer by layer, lists the mask layers that changed and fails on a change of any other layer.
+The ports, the pins and their order, the outline and the LEF abstract do not change, and the view check holds the LEF's pins equal to those of 1.0.
+``make eco3-handoff`` builds the views of 1.3 into ``build/eco3/handoff``: the GDS, LEF, Liberty timing models, netlist, SPEF, SDC and the spare map, which gives the function of each used spare and the two freed cells.
+They and the scan definition of 1.3 replace those of 1.2, and a chip timed with the 1.2 models is timed again with those of 1.3.

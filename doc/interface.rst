@@ -294,7 +294,7 @@ Register bits that are not listed read as 0 and must be written as 0, so softwar
      - ``ID``
      - RO
      - 
-     - 31:16 0x0BC2, 15:8 version 0x02 (0x01 in release 1.0), 7:0 NPRED
+     - 31:16 0x0BC2, 15:8 version 0x03 (0x01 in release 1.0, 0x02 in 1.1 and 1.2), 7:0 NPRED
    * - 0x0004
      - ``CTRL``
      - RW
@@ -304,7 +304,7 @@ Register bits that are not listed read as 0 and must be written as 0, so softwar
      - ``STATUS``
      - RO, W1C
      - 
-     - 0 drained, 1 enable rejected (write 1 to clear), 2 self-test running, 3 buffer empty, 4 buffer full, 25:16 buffer level (0 to 512)
+     - 0 drained, 1 enable rejected (write 1 to clear), 2 self-test running, 3 buffer empty, 4 buffer full, 5 buffer was full (write 1 to clear, from version 0x03), 25:16 buffer level (0 to 512)
    * - 0x000C
      - ``RECORDS``
      - RO, write clears
@@ -394,6 +394,17 @@ A write that sets a bit at any other time is ignored whole, and sets ``STATUS.en
 A disabled lane takes no records, and what is already in its pipeline and match FIFO drains normally.
 ``STATUS.drained`` is 1 when every lane pipeline, match FIFO and the merge are empty, and does not depend on the record buffer.
 
+Buffer was full
+~~~~~~~~~~~~~~~
+
+``STATUS.buffer full`` shows the record buffer as it is now, and ``STATUS.buffer was full`` (bit 5, from ID version 0x03) keeps the fact that it has been full.
+Bit 5 is set at the edge that ends every core cycle in which bit 4 reads 1, so a read in the first full cycle can still show it clear.
+It stays set until a ``STATUS`` write with bit 5 set clears it, and a clear in a cycle in which the buffer is full leaves it set.
+Software thus learns that the record output held back the merge at some time since the last clear, which bit 4 shows only while it lasts.
+The bit is 0 after ``rst_core_n`` and keeps its value through ``hresetn`` or ``trst_n`` alone.
+A self-test run keeps it too, and cannot set it, because the run holds the record buffer in synchronous clear.
+At versions 0x01 and 0x02 bit 5 reads 0.
+
 Predicate updates
 ~~~~~~~~~~~~~~~~~
 
@@ -431,6 +442,8 @@ Where requests meet
      - the write wins and the count is 0
    * - ``STATUS`` W1C and a new rejection in one cycle
      - the flag stays set
+   * - ``STATUS`` W1C of bit 5 in a cycle in which the buffer is full
+     - the bit stays set
    * - an AHB access while the core is in reset
      - ERROR response, no access made
    * - a self-test start while records flow

@@ -13,7 +13,7 @@ TAP controller
 The controller implements the 16-state machine of IEEE 1149.1.
 It enters Test-Logic-Reset when ``trst_n`` is low or after five rising edges of ``tck`` with ``tms`` high.
 In Test-Logic-Reset the instruction is IDCODE, the BIST start bit is cleared and ``test_mode`` is low.
-IDCODE is the same in releases 1.0 and 1.1, so the test program takes the release, and with it the scan definition, from the chip's own records.
+The version field of IDCODE (bits 31:28) is 1 in releases 1.0 to 1.2 and 2 from release 1.3, so the test program can tell 1.3 from the earlier releases before it picks a scan definition (Scan chains).
 
 The instruction register is 4 bits long and captures ``0101``.
 A new instruction takes effect on the falling edge of ``tck`` in Update-IR.
@@ -32,7 +32,7 @@ All data registers shift from ``tdi`` towards ``tdo``, least significant bit fir
      - IDCODE (after reset)
      - identification
      - 32
-     - ``0x10BC2001``
+     - ``0x20BC2001`` (``0x10BC2001`` in 1.0 to 1.2)
      - no effect
    * - ``0010``
      - SCAN_MODE
@@ -62,7 +62,7 @@ All data registers shift from ``tdi`` towards ``tdo``, least significant bit fir
 ``test_mode`` is high while SCAN_MODE is the current instruction.
 It comes from a flop in the TAP, so it does not glitch when the instruction changes.
 It selects the test clock at the clock muxes and bypasses the reset synchronizers.
-The 49 flops of the TAP controller, the two of the done synchronizer among them, are plain flops on ``tck`` and the only flops outside the scan chains.
+The 49 flops of the TAP controller, the two of the done synchronizer among them, are plain flops on ``tck`` and, with the unused spare flops of release 1.2 and later, the only flops outside the scan chains.
 This keeps ``test_mode`` steady while the chains shift, and every chain shifts on ``clk_core`` alone with ``tck`` stopped.
 
 ``tdo`` is launched by a flop on the falling edge of ``tck``.
@@ -83,10 +83,40 @@ It is a plain output with no tri-state control, and it is driven low outside Shi
 Scan chains
 -----------
 
-Every flop outside the TAP controller is a scan flop (sg13g2_sdfrbpq) on one of 16 chains, 33,949 flops in all in release 1.0 and 33,989 in release 1.1.
+Every functional flop outside the TAP controller is a scan flop (sg13g2_sdfrbpq) on one of 16 chains, 33,949 flops in all in release 1.0, 33,989 in releases 1.1 and 1.2 and 33,990 in release 1.3.
+The spare flops of release 1.2 are scan flops too, and they stay off the chains, except the one that release 1.3 uses.
 The chains are stitched after placement, so their order and lengths are those of the routed layout.
 The scan definition (DEF ``SCANCHAINS``) is generated from the routed layout by the flow's scan definition script (``make scan-def``), and the copy committed beside this document is its output for the current layout.
-The table below is taken from it for release 1.0, and from the 1.1 layout's own scan definition for release 1.1.
+Each release has its own committed scan definition, and the test program loads the one of the chip's release.
+
+.. list-table:: Scan definition by release
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - Scan definition
+     - Chains
+   * - 1.0
+     - ``0x10BC2001``
+     - ``scan_chains.def``
+     - 16, of 2,121 to 2,122 flops
+   * - 1.1
+     - ``0x10BC2001``
+     - ``scan_chains_1.1.def``
+     - 16, of 2,121 to 2,130 flops
+   * - 1.2
+     - ``0x10BC2001``
+     - ``scan_chains_1.2.def``
+     - those of 1.1
+   * - 1.3
+     - ``0x20BC2001``
+     - ``scan_chains_1.3.def``
+     - those of 1.2, with one flop added to one chain
+
+An IDCODE of ``0x20BC2001`` selects the 1.3 definition.
+``0x10BC2001`` leaves releases 1.0 to 1.2, which the test program tells apart from the chip's own records, or from the version in ``ID`` where the tester reaches the register port (0x01 for 1.0, 0x02 for 1.1 and 1.2).
+Releases 1.1 and 1.2 share their chains, so version 0x02 is enough to pick a definition.
+The chain table below is taken from the scan definition of release 1.0, and from the 1.1 layout's own scan definition for release 1.1.
 
 Every chain shifts on ``clk_core``, the fabric registers through the fabric clock mux while SCAN_MODE is held.
 A lockup latch (sg13g2_dllrq_1) is inserted wherever a chain passes between the core and the fabric domain.
@@ -219,6 +249,10 @@ Each latch pair takes its chain into the fabric domain and back out of it.
 
 In release 1.1 the chains gain 40 flops, the trigger-only bits of the predicates (ten a lane).
 Each stands beside a flop of the clock leaf nearest its predicate's enable flop and is stitched into the chain just ahead of that flop, so eight chains grow by 3 to 8 flops, and the longest chain (2,130) is 1.0042 times the shortest (2,121), as the scan check measured on the 1.1 layout (ECO run eco1-7).
+
+In release 1.3 the flop of ``STATUS`` bit 5 is a spare flop of release 1.2 that becomes a register.
+It is stitched into its chain just ahead of a flop of its own clock leaf, so one chain is one flop longer than in 1.2, and no other flop moves.
+The scan check knows the flop by name, and holds the longest chain within 1.02 times the shortest.
 
 Scan test
 ---------
