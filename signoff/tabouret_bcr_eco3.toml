@@ -64,11 +64,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The edit routes again the 40 nets whose pins change, and detailed routing moves some neighbours where the new wires
-# pass them (106 nets in all at eco3-6).
+# The edit routes again the 41 nets whose pins change, and detailed routing moves the neighbours where the new wires
+# pass them: 154 nets in all at eco3-7 (106 at eco3-6, whose wires took other tracks).
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 160
 
 # modes
 [[mode]]
