@@ -981,3 +981,44 @@ A spare flop gets its clock from a leaf of the clock tree with room, picked from
 Its ``RESET_B`` leaves the tie-low for the reset net of the flops beside it, in the same domain.
 A spare flop stays off the chains unless test must reach its state, and is then stitched ahead of a flop of the same leaf, as the flops of release 1.1 were, with the scan definition renewed and the scan check told the flop's name.
 Every spare and tie net that the change does not use stays tied.
+
+Release 1.3 as made
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first change made on release 1.2 in the metal layers alone (run record Metal-only change of release 1.3).
+``eco/metal_plan.py`` finds every net that the change reads by the function of its cone over named registers, and takes each gate from the nearest cluster that still holds one of its kind.
+``eco/metal.tcl`` lifts the ties of the cells it uses, joins their pins to the nets of the plan, and routes the touched nets again with every cell, fill included, where it stood.
+Thirteen spare cells in four clusters take the change, and two cells of 1.2 that fed IDCODE bits 28 and 29 keep their inputs and drive nothing.
+Figures are from layout eco3-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells used
+     - Function
+   * - ``spare_lane2_attr_2``, by the record buffer's level register
+     - ``flop0``, ``nor0``, ``and0``, ``or0``, ``mux0``, ``buf0``
+     - the ``STATUS`` bit 5 register, buffer full decoded from the level, its next state, and a buffer that drives it to the read data and the scan chain
+   * - ``spare_lane3_attr_2``, by the register bus decode
+     - ``nor0``, ``nand0``, ``buf0``
+     - the ``STATUS`` write decode and bit 5's clear, driven 470 um to the register
+   * - ``spare_lane2_attr_5``, by the read pipeline
+     - ``mux0``, ``or0``
+     - ``STATUS`` bit 5 into ``local_q1[5]``, and ``ID`` bit 8 (version 0x03) into ``local_q1[8]``
+   * - ``spare_tap_0``
+     - ``nand0``, ``inv0``
+     - the IDCODE capture moved from data register bit 28 to bit 29, on ``tck``
+
+The new register takes ``clknet_leaf_931_clk_core``, the free-running leaf that 1.2's clock-room table names for its cluster, 300 um from the leaf's ``sg13g2_buf_4``.
+The leaf now drives eight flops, the library's limit, and its pin slew at the typical corner is 113.1 ps, against the 105.5 ps that the table foretold.
+The longer leaf also delays its seven other flops by up to 0.08 ns at the slow corner, and a lane 2 register read launched from one of them is now the worst setup path of the block (0.133 ns, 0.216 ns in 1.2).
+The flop's reset is that of its chain neighbour, which traces back through buffers to the core reset of ``u_core_regs``.
+It stands on chain 12 at place 276, ahead of ``u_lane2.u_record.s6_data[30]`` on the same leaf, which makes that chain 2,127 flops long; the chains run from 2,121 to 2,130 flops as before (``doc/scan_chains_1.3.def``).
+The other 291 spare flops, and every spare and tie that the change does not use, stay tied and off the chains.
+
+The edit makes 13 nets, changes the pins of 41, and the router moves 113 more where the new wires pass, 154 in all.
+Only Metal2 to Metal5 and Via1 to Via4 differ from 1.2's GDS; Metal1 and every base layer are unchanged (``make eco3-check-layers``).
+No repair was needed. Global routing foresaw one antenna fault, which detailed routing cured with its own layer changes, so the repair with metal bridges alone found nothing left, and no new path missed hold, so no spare delay cell is used.
+The STATUS decode's logic net is left as it was, and the clear reads its inverter copy: a branch on the ``sg13g2_nand4_1`` itself doubled its slew and took 0.75 ns from the STATUS reads (eco3-6).
+After the change 115 of the 146 clusters still reach a free-running leaf with room under 150 ps; leaf 931 is full, and the lane 2 attribute clusters now name leaf 984.

@@ -49,3 +49,28 @@ With the hand-over phase added to the trigger run (commit 1f82f6a, ``--only lock
    * - 109 (control)
      - ``s3_valid`` held at 1 where stage 4 takes its data
      - set aside by the sign-off command's rule as changing only a RAM's idle pins, unused reads or the order of words, so it is no longer counted; the reason given for 1.0 still holds
+
+Release 1.3
+-----------
+
+The mutation check of the 1.3 configuration ran on the patched RTL of 1.3 with its bench, in the work-tree sign-off signoff-eco3-1 of layout eco3-6 (the RTL and bench are those of every 1.3 layout).
+It caught 29 of 30 mutants in all modules and 19 of 20 in control logic, and coverage was 100% of lines (1,072) and branches (448).
+The draw took no mutant in the new ``STATUS`` logic.
+Five mutants of it, applied by hand to a copy of the 1.3 RTL outside the repository and run through the status run, were caught but one: a clear on any ``STATUS`` write, a set at level 511, no clear at all and a lost reset were caught, and a clear that wins over a set in one cycle survived.
+While the buffer stays full, the next cycle sets the bit again whichever of the two wins, so the ports show no difference, and the bench can check only that a clear written while the buffer is full does not stick; the equivalence proofs of the 1.3 netlist against the patched RTL cover the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Outcome
+   * - 13 (all)
+     - the self-test hold term left out of lane 3's watermark
+     - proved equivalent by the command in this run, where it survived in 1.0 to 1.2; its proof ends within a time budget, so the outcome can change with the machine's load, and it stays listed
+   * - 24 (all)
+     - ``u_lane0.u_trigger.hop1`` without its reset
+     - survives, as in 1.0 and 1.1
+   * - 109 (control)
+     - ``s3_valid`` held at 1 where stage 4 takes its data
+     - drawn and counted again in this run (mutant 104 was set aside by the command's rule instead), and survives, for the reason given for 1.0
