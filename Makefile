@@ -145,7 +145,7 @@ SIGNOFF_JOBS := 8
 
 .PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-eco1-layout ci-eco2-layout ci-early ci-equiv \
     signoff
-all: handoff eco1-handoff eco2-handoff
+all: handoff eco1-handoff eco2-handoff eco3-handoff
 
 # The benches run beside the flow, each on half the machine.
 ci: ci-model ci-cases

@@ -50,8 +50,8 @@ Figures of release 1.2 below come from the sign-off signoff-eco2-1 and from the 
 
 ## Use
 
-- `make ci` is the test command: the Python model tests, the own checks on their small bad and good cases (`make ci-cases`), the sign-off bench with mutants and coverage of release 1.0 and, on the patched copy, of release 1.1 with its model tests, the flow through detailed routing with its bars (`scripts/check_route.py`, `scripts/check_floorplan.py`), the 1.1 edit on 1.0's final layout and the 1.2 spares on 1.1's, each held to the same routing bars and the spares to the provision check, the early constraint run on the placed layout, and equivalence of the routed netlist with the RTL.
-- `make` builds the routed layout of 1.0, the edited layout of 1.1 and the 1.2 layout with its spares, with the hand-off views of each (GDS, LEF, Liberty, netlist, SPEF, SDC, and for 1.2 the spare map) under `build/`, `build/eco1/` and `build/eco2/`. Releases 1.1 and 1.2 are made from release 1.0 by the patches and the layout edits in `eco/` (`eco/eco.mk`), which leave the 1.0 sources and scripts as they are.
+- `make ci` is the test command: the Python model tests, the own checks on their small bad and good cases (`make ci-cases`), the sign-off bench with mutants and coverage of release 1.0 and, on the patched copy, of release 1.1 with its model tests, the bench with coverage of release 1.3 on its patched copy with its model tests (its mutants are left to `make signoff`), the flow through detailed routing with its bars (`scripts/check_route.py`, `scripts/check_floorplan.py`), the 1.1 edit on 1.0's final layout and the 1.2 spares on 1.1's, each held to the same routing bars and the spares to the provision check, the early constraint run on the placed layout, and equivalence of the routed netlist with the RTL. The 1.3 metal edit is left out: it waits for 1.2's layout and clock room and would take CI from about 33 to about 45 minutes.
+- `make` builds the routed layout of 1.0, the edited layout of 1.1, the 1.2 layout with its spares and the 1.3 layout with its metal-only change, with the hand-off views of each (GDS, LEF, Liberty, netlist, SPEF, SDC, and for 1.2 and 1.3 the spare map) under `build/`, `build/eco1/`, `build/eco2/` and `build/eco3/`. Releases 1.1 to 1.3 are made from release 1.0 by the patches and the layout edits in `eco/` (`eco/eco.mk`, `eco/eco3.mk`), which leave the 1.0 sources and scripts as they are.
 - `make signoff` signs off the newest release, 1.3, in full. It rebuilds the four layouts and runs the whole sign-off of 1.3 (`signoff/tabouret_bcr_eco3.toml`, at 8 jobs), and beside it the project's own checks of 1.3 (`make eco3-checks`), the mask-layer check against 1.2 (`make eco3-check-layers`), the checks of the hand-off views (`make eco3-check-views`), the gate-level benches (`make eco3-gate`) and equivalence with the patched RTL of 1.3 (`make eco3-equiv`). The final DEF, GDS and netlist of each earlier release must equal the digests of its release run in `signoff/release_digests.tsv` (steps `rebuilt-1.0`, `rebuilt-1.1` and `rebuilt-1.2`). A GDS is hashed with its write dates set to zero, since the writer stamps the time into every library and cell header. `SIGNOFF_RELEASES` names the releases signed off in full instead (`make signoff SIGNOFF_RELEASES="1.0 1.1 1.2 1.3"` for all four), each with its own steps as above (`make checks`, `make check-views`, `make gate` and `make equiv` for 1.0, the `eco1-` and `eco2-` targets for 1.1 and 1.2), and the sign-offs then run one after the other at 6 jobs each, as in the release run signoff-12, whose peak was 43,783 MB. Every step runs to its end and leaves its log in `build/signoff-steps/`, and the target fails naming each step that failed; an own check listed in `signoff/pending` is reported as open. It prints the machine's peak memory in use. It needs `HOME` set to a writable folder (an empty one serves) and stops at once without one, since the sign-off's layout-versus-schematic step runs magic, which crashes as it starts when `HOME` is unset (run signoff-9). `make renew-release-digests` writes the digest table from the layouts in `build/` after a release run, and `make check-cases-release-digests` shows the comparison failing on a changed GDS, a missing file and a missing row.
 - `make renew-pin-order`, `make renew-scan-def`, `make eco1-renew-scan-def` and `make eco2-renew-scan-def` renew the committed pin order and the scan definitions of 1.0, 1.1 and 1.2, which sign-off otherwise holds to the built ones. `make picture` draws `doc/layout.png` from the final layout.
 - `make check-cases-clocks check-cases-scan-enable check-cases-clock-room` shows the clock, scan-enable and clock-room checks failing on a delayed copy of the final layout and on the placed layout (a few minutes each, outside CI).
