@@ -210,14 +210,11 @@ ifneq ($(filter-out $(RELEASES),$(SIGNOFF_RELEASES)),)
 $(error SIGNOFF_RELEASES names $(filter-out $(RELEASES),$(SIGNOFF_RELEASES)), which is not one of $(RELEASES))
 endif
 
-# The sign-offs run one at a time with one make job beside them, at 6 jobs each where several releases are signed
-# off (43,783 MB at most in signoff-12; 7 jobs beside three steps filled the 48 GB) and at 8 where one is.
+# The sign-offs run one at a time with one make job beside them, at 6 jobs each: 43,783 MB at most in signoff-12,
+# while 7 jobs beside three steps filled the 48 GB (signoff-eco2-1), and 8 jobs beside one step ran out of memory
+# in signoff-14, whose sign-off of 1.3 was killed after 36 minutes.
 SIGNOFF_PARALLEL := 2
-ifeq ($(words $(sort $(SIGNOFF_RELEASES))),1)
-SIGNOFF_STEP_JOBS := 8
-else
 SIGNOFF_STEP_JOBS := 6
-endif
 
 # The sign-off's LVS crashes without a writable home folder, so make signoff refuses to start without one.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
