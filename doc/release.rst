@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS`` bit 5 (buffer was full, write 1 to clear), reads version 0x03 in ``ID`` and IDCODE 0x20BC2001 (Interface, Registers; Test logic).
+It is the first change made on release 1.2 in the metal layers alone: every cell of 1.2, fill included, stands where it stood, and thirteen spare cells take the new logic (Physical design, Release 1.3 as made).
+``eco/rtl_1.3.patch`` changes a copy of 1.1's patched RTL, for the bench, the equivalence proofs and the sign-off's synthesis file, and ``eco/metal_plan.py`` with ``eco/metal.tcl`` make the layout (run record Metal-only change of release 1.3).
+The whole sign-off of layout eco3-6 in the work tree (signoff-eco3-1) passed 31 checks with the lock compared, the frozen table kept with ``base_layers`` and the metal-only goals met, and failed only its record, which needs the first run with ``--record``.
+The kept layout eco3-7 changes eco3-6 only where the clear reads the STATUS decode; its sign-off of slack, frozen table and goals (signoff-eco3-2) passed slack and the table, and every project step of 1.3 passed on it but the listed density check and the view check, which compares it with the timing of eco3-6.
+The release run signoff-14 (``make signoff`` on a clean checkout of commit 49f42be beside the locked limits) rebuilt 1.0, 1.1 and 1.2 to their digests and eco3-7 byte for byte, and passed the own steps, gate-level benches, equivalence and mask-layer check of 1.3, but its sign-off ran out of memory after 36 minutes, at 8 jobs beside the steps, with 15 checks passed; ``make signoff`` now runs it at 6 jobs.
+Release 1.3 is therefore not signed off from a clean checkout yet.
+
+Hand-off views of 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-handoff`` builds the views of 1.3 into ``build/eco3/handoff`` as those of 1.2 are built, with the spare map, which now gives each used spare the function it took and lists the two freed cells.
+They replace the views of 1.2 (Integration notes, Release 1.3).
+The LEF abstract, pin order and outline are those of 1.0, and ``make eco3-check-views`` holds the LEF's pins to 1.0's.
+The scan definition is ``doc/scan_chains_1.3.def``, 1.2's with the new flop on chain 12.
+Only the masks of Metal2 to Metal5 and Via1 to Via4 are made again; 1.2's base-layer masks serve (``make eco3-check-layers``).
+
+Closed in 1.3
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (signoff-eco3-1 on eco3-6, signoff-eco3-2 and the project's steps on eco3-7)
+   * - frozen: ports, pins, pin order, outline, placement, base layers, clock tree, netlist, logic
+     - no change but the 13 used spares and the 5 rewired registers, each excepted by name
+   * - a metal-only change (goals)
+     - 0 cells added, removed, moved or resized; 154 nets rerouted (at most 160)
+   * - mask layers against 1.2's GDS (``eco3-check-layers``)
+     - only Metal2 to Metal5 and Via1 to Via4 changed
+   * - setup and hold, every mode at slow, typical and fast
+     - +0.133 ns, hold +0.025 ns (fast), every mode closed (signoff-eco3-2)
+   * - new and rewired paths
+     - setup +1.276 ns at slow and hold +0.148 ns at fast at the least (signoff-eco3-2)
+   * - the new flop's clock leaf, at typical
+     - pin slew 113.1 ps, against 105.5 ps foretold by 1.2's clock-room table and a 150 ps limit
+   * - clock insertion and skew, RAM clock pins
+     - 2.754 ns and 0.402 ns (shift, slow), RAM pins 0.058 to 0.530 ns ahead at slow
+   * - hold cells, scan chains, scan-enable tree
+     - 1.38%; 16 chains of 2,121 to 2,130 flops, the new flop on chain 12 and 291 spare flops off the chains; 11.021 ns at slow
+   * - spare provision after the change (``eco3-check-spares``)
+     - 13 used, 2,761 unused still tied, reach 236.94 um with the unused alone
+   * - IR drop, current density, power
+     - 0.526% (VSS), busiest segment 52% of its DC limit at 1.25 times, 138.3 mW (signoff-eco3-1)
+   * - DRC, LVS, antennas, TopMetal2
+     - clean, no TopMetal2 shape
+   * - gate-level TAP (IDCODE 0x20BC2001), self-test, scan and status benches, equivalence with 1.3's patched RTL
+     - pass, equal
+   * - bench, coverage and mutants on the patched RTL
+     - 12 runs pass, 100% of lines and branches, 29 of 30 and 19 of 20
+
+Open in 1.3
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - the release run: one ``make signoff`` from a clean checkout that signs off 1.3
+     - signoff-14: 1.0 to 1.2 held to their digests, every own step of 1.3 passed but the two that read the sign-off, the sign-off killed by the machine's memory after 36 minutes with 15 checks passed
+     - The sign-off ran at 8 jobs with one step beside it and reached 48.3 GB. It runs at 6 jobs from the commit after the run, which has not yet been tried from a clean checkout.
+   * - a whole sign-off of the kept layout eco3-7
+     - signoff-eco3-2 checked slack, the frozen table and goals, and signoff-14 another 15 checks on the same layout; routing, DRC, LVS, clocks, drop and the rest were run on eco3-6
+     - The layout changed after the whole sign-off of eco3-6, by one rewired input.
+   * - cell density by region at placement (``eco3-check-density`` in the pending list)
+     - 1.2's placement, unchanged: 0.722 in the lane 1 address and lane 3 attribute thirds against 0.70
+     - A metal-only change moves no cell.
+   * - paths launched from the new flop's clock leaf
+     - the seven other flops of ``clknet_leaf_931_clk_core`` clocked up to 0.08 ns later at slow; a lane 2 register read from one of them is the worst setup path at +0.133 ns (+0.216 ns in 1.2), under the 0.5 ns asked of a changed path
+     - The leaf's nearest free place is 300 um from its driver. A cluster beside its leaf (``spare_lane2_time_4``, 33 um) would leave the leaf's other flops as they were, at the cost of wires from the level register.
+   * - surviving mutants 24 and 109
+     - 29 of 30 and 19 of 20
+     - as in 1.0; mutant 13 was proved equivalent in this run
+   * - the order of a set and a clear of bit 5 in one cycle
+     - no bench phase can show it
+     - While the buffer stays full the next cycle sets the bit again, so the ports cannot tell the two orders apart; the equivalence proofs hold the netlist to the RTL's order.
+
 Release 1.2
 -----------
 

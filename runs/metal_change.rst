@@ -127,3 +127,26 @@ Before and after
    * - mask layers changed
      - base layers and metals (spare cells placed)
      - Metal2 to Metal5, Via1 to Via4
+
+Release runs signoff-13 and signoff-14
+--------------------------------------
+
+signoff-13, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 5c26835 beside the locked limits with ``HOME`` set to an empty folder, was stopped after 13 minutes, while it built 1.0, when signoff-eco3-2 showed the goal on rerouted nets too low for eco3-7; it is not counted.
+
+signoff-14 ran the same command on a clean checkout of commit 49f42be.
+It rebuilt 1.0, 1.1 and 1.2, and their final DEF, GDS and netlist equal the digests of ``signoff/release_digests.tsv`` (steps ``rebuilt-1.0`` to ``rebuilt-1.2``, 3 files equal each).
+It made the 1.3 layout from 1.2's, with the same plan as the work tree, and its final DEF equals that of eco3-7 byte for byte.
+Its sign-off of 1.3 began 45 minutes into the run, at 8 jobs, with one of the project's steps beside it, and passed 15 checks (rebuilt, lock, design, size, bench, structure, antenna, coverage, equiv, placement, rtl, frozen, gatesim, power and crossings) before the machine's memory ran out after 36 minutes:
+
+.. code-block:: text
+
+   Out of memory: Killed process 1535 (python3) total-vm:24542928kB, anon-rss:19479892kB
+   signoff: step eco3-sign-off exited with 137 after 36 min
+   peak memory in use 48327 MB
+
+The own steps of 1.3 that it ran passed: ``eco3-check-power-runs``, ``-clocks``, ``-scan-enable``, ``-hold``, ``-scan``, ``-floorplan``, ``-topmetal2``, ``-spares``, ``-clock-room`` and ``-layers``, ``eco3-gate`` with the status run, and ``eco3-equiv``; ``eco3-check-density`` failed as listed.
+``eco3-check-power`` read no drop from the killed sign-off and failed (``VSS.current.csv is missing``).
+``eco3-check-views`` ran after the rerun below had begun in the same checkout and had written part of its timing: every timing row that it found agreed within 1 ps (func and bist at slow 0.1327 ns, as in signoff-eco3-2), and it failed on the two bist rows whose timing was not yet written.
+The run ended after 5,403 s with exit 2, naming ``eco3-sign-off``, ``eco3-check-power`` and ``eco3-check-views`` as failed and ``eco3-check-density`` as open; the machine's memory in use peaked at 48,327 MB.
+The sign-offs of 1.0 to 1.2 ran at 6 jobs in signoff-12 beside the same kind of steps, with a peak of 43,783 MB, so the commit after this run runs every sign-off at 6 jobs.
+A run of the same sign-off alone at 6 jobs was started on signoff-14's checkout (signoff-15) and was stopped unfinished when the session's work was handed over; the checks it passed before then are listed in ``runs/runs.csv``.
