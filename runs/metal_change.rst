@@ -149,4 +149,4 @@ The own steps of 1.3 that it ran passed: ``eco3-check-power-runs``, ``-clocks``,
 ``eco3-check-views`` ran after the rerun below had begun in the same checkout and had written part of its timing: every timing row that it found agreed within 1 ps (func and bist at slow 0.1327 ns, as in signoff-eco3-2), and it failed on the two bist rows whose timing was not yet written.
 The run ended after 5,403 s with exit 2, naming ``eco3-sign-off``, ``eco3-check-power`` and ``eco3-check-views`` as failed and ``eco3-check-density`` as open; the machine's memory in use peaked at 48,327 MB.
 The sign-offs of 1.0 to 1.2 ran at 6 jobs in signoff-12 beside the same kind of steps, with a peak of 43,783 MB, so the commit after this run runs every sign-off at 6 jobs.
-A run of the same sign-off alone at 6 jobs was started on signoff-14's checkout (signoff-15) and was stopped unfinished when the session's work was handed over; the checks it passed before then are listed in ``runs/runs.csv``.
+A run of the same sign-off alone at 6 jobs was started on signoff-14's checkout (signoff-15) and was stopped after 51 minutes, unfinished, when the session's work was handed over. By then 19 checks had passed (rebuilt, lock, design, size, bench, structure, antenna, coverage, equiv, crossings, placement, frozen, rtl, power, LVS, gatesim, DRC, grid and macros) and none had failed; parasitics, slack, clocks, drop, routing, mutants and the rest had not ended.

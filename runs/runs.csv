@@ -62,3 +62,4 @@ eco3-7,2026-12-26,6012436,metal-only change on 1.2,0.174,0,0.041,0,0,3336368,cle
 signoff-eco3-2,2026-12-26,6012436,sign-off of 1.3 in the work tree (slack frozen goals),0.1327,,0.0250,,,,slack and frozen pass; nets_rerouted 154 over the goal of 150 set from eco3-6 (raised to 160 in 49f42be); worst path a lane 2 register read launched from the new flop's leaf
 signoff-13,2026-12-26,5c26835,make signoff from a clean checkout beside the locked limits (1.3 in full),,,,,,,stopped after 13 min while building 1.0 when signoff-eco3-2 showed the rerouted-net goal too low; not counted
 signoff-14,2026-12-26,49f42be,make signoff from a clean checkout beside the locked limits (1.3 in full),,,,,,3336368,HOME set to an empty folder; 1.0 1.1 1.2 equal to their digests; 1.3 DEF equal to eco3-7; sign-off at 8 jobs killed by the machine's memory after 36 min with 15 checks passed; own steps of 1.3 pass but eco3-check-power and eco3-check-views (no sign-off results) and eco3-check-density (open); peak memory 48327 MB; 5403 s; exit 2
+signoff-15,2026-12-26,49f42be,the 1.3 sign-off of signoff-14's checkout run alone at 6 jobs,,,,,,,stopped after 51 min when the session's work was handed over; 19 checks had passed (rebuilt lock design size bench structure antenna coverage equiv crossings placement frozen rtl power lvs gatesim drc grid macros) and none had failed; not counted
