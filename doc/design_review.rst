@@ -84,7 +84,7 @@ A run named in the last column is a testbench run (``test=NAME``) or a flow run.
    * - S2
      - A lane that receives no records for a while stops a busy lane's merge while the record buffer is empty, because the busy lane's matches wait for the quiet lane's watermark.
      - high
-     - Source rule 2 of the interface: every other enabled lane reaches time T within 4 cycles of a record of time T. The match FIFO has 16 entries, enough for that wait.
+     - Source rule 2 of the interface: after a record of time T, every other enabled lane transfers a record with a time later than T, or at least T on a higher-numbered lane, at one of the next 4 rising edges. The match FIFO has 16 entries, enough for that wait.
      - merge
    * - S3
      - The source rule bounded the time between a lane's records but not the difference between lanes' times, so lanes could drift more than 2^31 ticks apart, where the sign comparison orders records wrongly.

@@ -231,13 +231,14 @@ Memory controller
 
 The memory controller transfers a record on a lane in every cycle in which that lane's ``tr_valid`` and ``tr_ready`` are both high at the rising edge of ``clk_core``.
 ``tr_ready`` is a register output, and a lane keeps every record it has accepted.
-The lanes run at full rate while the record buffer has room, which needs the cycle records stored by all lanes to total at most one every three cycles over the long run, provided the controller keeps the source rules of the interface document:
+The lanes run at full rate while the record buffer has room and the cycle records stored by all lanes total at most one a cycle, and the buffer keeps room while they total at most one every three cycles over the long run, provided the controller keeps the source rules of the interface document:
 
 1. Lanes are enabled together, and their times start together at 0.
-2. When a record of time T is transferred on an enabled lane, every other enabled lane transfers a record with a time of at least T within 4 cycles.
+2. When a record of time T is transferred on an enabled lane, every other enabled lane transfers a record with a time later than T, or at least T on a higher-numbered lane, at one of the next 4 rising edges of ``clk_core``.
    A lane whose bus is idle is sent records without a bus-clock edge to move its time.
 3. The times of the enabled lanes stay within 2^30 ticks of each other.
 
+Bursts up to one stored record a cycle are absorbed by the record buffer, and above that a lane's ``tr_ready`` falls once its match FIFO holds more than six records.
 A controller that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no stored record is lost.
 Software sets lane enables only while all lanes are disabled and drained, which clears every lane's time, and after a memory self-test it enables the lanes again and the controller restarts all of them from a common time.
 
@@ -427,6 +428,7 @@ For the chip they come down to these rules:
    It stops ``hclk`` and ``tck`` low while the chains shift at 25 MHz on ``clk_core``.
 4. The memory self-test needs only the TAP pins and ``clk_core`` at speed (Test logic, Running the self-test).
    While it runs, ``tr_ready``, ``rec_valid`` and ``trig_flag`` stay low and the lane enables are cleared.
+5. The TAP has no boundary-scan register, its IDCODE no manufacturer code and its ``tdo`` no enable (Test logic, TAP controller), so a chip that brings the port to its pins adds these.
 
 Hand-off views
 --------------

@@ -252,21 +252,22 @@ The watermarks of disabled lanes are ignored, and their pipelines and match FIFO
 
 The record buffer drains on the east edge as three 64-bit beats a record: bits 63:0, then 127:64, then 191:128 with ``rec_last``.
 A beat moves when ``rec_valid`` and ``rec_ready`` are both high at a rising edge.
-While ``rec_valid`` is high, ``rec_data`` and ``rec_last`` hold until the beat moves.
+Once ``rec_valid`` is high it stays high, and ``rec_data`` and ``rec_last`` hold, until the beat moves, except at ``rst_core_n`` and at the start of a self-test run.
 With ``rec_ready`` held high the output moves one beat a cycle.
 When the buffer is full, the merge waits, the match FIFOs fill and ``tr_ready`` falls.
 
 Throughput and source rules
 ---------------------------
 
-Each enabled lane accepts a record in every cycle while the record buffer has room, and completes a bus cycle in every record that is a bus-clock edge with a data beat.
+Each enabled lane accepts a record in every cycle while the record buffer has room and the stored records of all lanes total at most one a cycle, and completes a bus cycle in every record that is a bus-clock edge with a data beat.
 The record output drains one record every three cycles, so stored cycle records of all lanes may total at most one every three cycles over the long run.
 Records that match only trigger-only predicates are not stored and do not count against this rate (from ID version 0x02).
-Bursts above that rate are absorbed by the 512-entry record buffer.
+Bursts above that rate, up to one stored record a cycle, are absorbed by the 512-entry record buffer.
+Above one a cycle, a lane's ``tr_ready`` falls once its match FIFO holds more than six records.
 Full rate also needs the source to keep these rules:
 
 1. Lanes are enabled together, and their times start together at 0.
-2. When a record of time T is transferred on an enabled lane, every other enabled lane transfers a record with a time of at least T within 4 cycles.
+2. When a record of time T is transferred on an enabled lane, every other enabled lane transfers a record with a time later than T, or at least T on a higher-numbered lane, at one of the next 4 rising edges of ``clk_core``.
    A lane whose bus is idle is sent records without a bus-clock edge to move its time.
 3. The times of the enabled lanes stay within 2^30 ticks of each other.
 
@@ -383,6 +384,7 @@ Register bits that are not listed read as 0 and must be written as 0, so softwar
 
 Lane k (0 to 3) has its registers at 0x1000 (k+1), and predicate p (below NPRED) at 0x100 + 0x40 p within them.
 Counters count in the core domain and are read as one 32-bit value.
+Counting a record's transfer edge as edge 0, ``ERR_BEAT``, ``ERR_ADDR`` and ``CYCLES`` count at edge 6, ``MATCHES`` and ``HITS`` at edge 7, ``TIME`` takes the record's time at edge 1, and ``OPEN`` changes at edge 2 on the in-order bus and at edge 5 on the split bus.
 
 Lane enables
 ~~~~~~~~~~~~
@@ -390,6 +392,7 @@ Lane enables
 A write to ``CTRL`` may always clear enable bits.
 It may set enable bits only when all lanes are disabled, ``STATUS.drained`` is 1 and no self-test runs.
 Such a write also clears every lane's time, previous strobe state, sequence numbers, open tenures and watermark in the same cycle.
+A write sets an enable bit when it writes 1 where the bit is 0.
 A write that sets a bit at any other time is ignored whole, and sets ``STATUS.enable rejected``.
 A disabled lane takes no records, and what is already in its pipeline and match FIFO drains normally.
 ``STATUS.drained`` is 1 when every lane pipeline, match FIFO and the merge are empty, and does not depend on the record buffer.
@@ -420,7 +423,7 @@ AHB-Lite timing
 
 A transfer starts at an address phase with ``hsel``, ``htrans[1]`` and ``hready`` high.
 IDLE and BUSY transfers get a zero-wait OKAY.
-Each access is carried to the core domain and back, and ``hreadyout`` stays low until it completes, 6 to 8 ``hclk`` cycles for one access and up to 9 for accesses back to back.
+Each access is carried to the core domain and back, and ``hreadyout`` stays low until it completes, 6 to 8 ``hclk`` cycles for one access and up to 9 for accesses back to back, counted from the edge that samples the address phase to the edge at which ``hreadyout`` is sampled high.
 An access rejected for its ``hsize`` gets one OKAY wait cycle and then the ERROR response.
 An ERROR response takes two cycles, with ``hresp`` high in both and ``hreadyout`` low in the first.
 Accesses complete in order, one at a time.
@@ -462,10 +465,10 @@ Resets
      - Effect alone
    * - ``rst_core_n``
      - 200 ns, with ``clk_core`` and ``hclk`` running
-     - clears the lanes, merge, record buffer pointers, self-test and every core register. ``tr_ready``, ``rec_valid`` and ``trig_flag`` are low from the assertion until 2 cycles after the release. An AHB access in flight or started meanwhile gets an ERROR response. The fabric side and the TAP keep running.
+     - clears the lanes, merge, record buffer pointers, self-test and every core register. ``tr_ready``, ``rec_valid`` and ``trig_flag`` are low from the assertion until 2 cycles after the release. An AHB access in flight or started meanwhile gets an ERROR response, except an access made before the assertion whose ``hreadyout`` rises at the first or second rising ``hclk`` edge after it, which can end OKAY. The fabric side and the TAP keep running.
    * - ``hresetn``
      - 200 ns, with ``clk_core`` and ``hclk`` running
-     - clears the AHB slave and the fabric side of the register crossing. ``hreadyout`` is 1 and ``hresp`` 0. A write in flight lands whole in the core or not at all. Lanes, merge and output keep running.
+     - clears the AHB slave and the fabric side of the register crossing. ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. A write in flight lands whole in the core or not at all. Lanes, merge and output keep running.
    * - ``trst_n``
      - 100 ns
      - puts the TAP in Test-Logic-Reset with IDCODE, clears ``test_mode`` and the self-test run bit, which ends a self-test run as below

@@ -111,7 +111,8 @@ The push into the match FIFO at L6 is registered at L5 as the OR of the match bi
 A record that matches only trigger-only predicates therefore takes no FIFO entry, merge slot or record buffer entry.
 With every trigger-only bit 0 the push is the OR of all match bits, as in release 1.0.
 
-``tr_ready`` and ``trig_flag`` are registers and fall one cycle after ``hold`` rises or ``enable`` falls.
+``tr_ready`` falls one cycle after ``hold`` rises or ``enable`` falls, and ``trig_flag`` one cycle after ``hold`` rises.
+A disabled lane raises the flags of the records that it still drains.
 A record transferred in that cycle after ``enable`` falls is taken normally, and one sampled at the edge where ``hold`` is first high is dropped.
 ``hold`` restarts the in-order sequence numbers, keeps the time, previous strobes and watermark, and stops watermark updates.
 ``idle`` lags the lane by one cycle.
@@ -127,7 +128,7 @@ Merge and output details
 
 The merge keeps two candidate entries a lane and pops a lane's match FIFO whenever it holds fewer than two, so ``head_pop`` depends only on registers.
 Its first stage makes the six pairwise time compares and the twelve watermark compares, and its second reads the taken entry into the record buffer's write register.
-It sustains one record a cycle from one lane.
+It writes at most one record a cycle, from one lane or several.
 A FIFO head that a disabled lane still shows holds the other lanes until it is a candidate.
 
 The record buffer reads a record at the earliest two edges after its write, and keeps three credits for the capture flops, a staging register and the output register.
@@ -138,7 +139,7 @@ Its TAP reads IDCODE ``0x20BC2001``, version 2 where releases 1.0 to 1.2 read ve
 Release 1.3 changes nothing else, and its gates are spare cells of release 1.2 joined in the metal layers (Integration notes, Release 1.3).
 
 The AHB-Lite slave ignores ``haddr[1:0]`` and treats BUSY as IDLE.
-``hrdata`` keeps the last read value.
+``hrdata`` keeps the last read value, and is 0 after ``hresetn``.
 A write is acknowledged two core cycles after it is made, as a read is.
 An access whose acknowledge had crossed before the core reset asserted can still end OKAY.
 The self-test fail flags reach the TAP without synchronizers, because they are steady once the synchronized done is seen.

@@ -10,9 +10,10 @@ They are stable while done is high, and the TAP captures them only then.
 TAP controller
 --------------
 
-The controller implements the 16-state machine of IEEE 1149.1.
-It enters Test-Logic-Reset when ``trst_n`` is low or after five rising edges of ``tck`` with ``tms`` high.
-In Test-Logic-Reset the instruction is IDCODE, the BIST start bit is cleared and ``test_mode`` is low.
+The state machine, the instruction register, BYPASS and IDCODE follow IEEE 1149.1.
+There is no boundary-scan register, so the codes of EXTEST, SAMPLE and PRELOAD select BYPASS, the manufacturer field of IDCODE (bits 11:1) is 0x000, and ``tdo`` has no enable.
+The controller enters Test-Logic-Reset when ``trst_n`` is low or after five rising edges of ``tck`` with ``tms`` high.
+In Test-Logic-Reset the instruction is IDCODE, ``test_mode`` is low, and the BIST start bit is cleared on the falling edge of ``tck`` in that state, or at once while ``trst_n`` is low.
 The version field of IDCODE (bits 31:28) is 1 in releases 1.0 to 1.2 and 2 from release 1.3, so the test program can tell 1.3 from the earlier releases before it picks a scan definition (Scan chains).
 
 The instruction register is 4 bits long and captures ``0101``.
