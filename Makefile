@@ -18,6 +18,7 @@ NPRED ?= 10
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SETTINGS := flow/settings.tcl
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
@@ -40,10 +41,10 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 
 $(FLOORPLAN_DIR)/inputs.sha: FORCE | $(NETLIST)
 	@$(STAMP) $@ $(NETLIST) $(SDC_FILES) $(TOOL_FILES) $(FLOW_SETTINGS) \
-	    flow/floorplan.tcl flow/scan_swap.tcl flow/rams.tcl flow/pins.tcl flow/grid.tcl
+	    $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/rams.tcl flow/pins.tcl flow/grid.tcl
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
-	$(PLACE_AND_ROUTE) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	$(PLACE_AND_ROUTE) $(FLOORPLAN_SCRIPT) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	    || (tail -n 30 $(FLOORPLAN_DIR)/floorplan.log; rm -f $@; false)
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DIR) || (rm -f $@; false)
 	LAYOUT_DEF=$(FLOORPLAN_DIR)/$(TOP).def LAYOUT_IMAGE=$(FLOORPLAN_DIR)/floorplan.png QT_QPA_PLATFORM=offscreen \
@@ -135,26 +136,27 @@ include tests/cases/clocks.mk
 include tests/gate/gate.mk
 include model/model.mk
 include eco/eco.mk
+include eco/release_1.4.mk
 
-# continuous integration: model tests, the bench with mutants and coverage, the flow through
-# detailed routing with its bars, the constraints on the placed layout, and equivalence of the
-# routed netlist with the RTL
+# continuous integration of the newest release, 1.4: model tests, the bench with mutants and coverage, the flow
+# through detailed routing with its bars and the spares added, the constraints on the placed layout, and equivalence
+# of the routed netlist with the RTL. The targets of releases 1.0 to 1.3 below stay out of make and make ci.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
 
 .PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-eco1-layout ci-eco2-layout ci-early ci-equiv \
     signoff
-all: handoff eco1-handoff eco2-handoff eco3-handoff
+all: rel14-handoff
 
-# The benches run beside the flow, each on half the machine.
+# The bench runs beside the flow, each on half the machine.
 ci: ci-model ci-cases
-	$(MAKE) -O -j 2 ci-benches ci-flow
-	$(MAKE) ci-early ci-equiv
+	$(MAKE) -O -j 2 ci-rel14-bench ci-rel14-flow
+	$(MAKE) ci-rel14-early ci-rel14-equiv
 	@echo "ci: every step passed"
 
-ci-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+ci-model: rel14-sources
+	$(PYTHON) -m pytest -q $(REL14_SRC)/tests/test_model.py
 
 # the own checks on their small bad and good cases
 ci-cases: check-cases-scripts check-cases-views check-cases-release-digests
@@ -195,19 +197,24 @@ ci-equiv: route
 	$(MAKE) equiv EQUIV_LAYOUT=$(ROUTE_DIR)/$(TOP).def
 
 # The whole sign-off of each release in SIGNOFF_RELEASES on layouts rebuilt from the checkout, each followed by the
-# project's own checks, the checks of the hand-off views, the gate-level benches and equivalence. Every other release
-# is rebuilt, and its final DEF, GDS and netlist are held to the digests of its release run (step rebuilt-RELEASE).
+# project's own checks, the checks of the hand-off views, the gate-level benches and equivalence. Each release in
+# SIGNOFF_REBUILT (1.0 to 1.2) is rebuilt, and its final DEF, GDS and netlist are held to the digests of its release
+# run (step rebuilt-RELEASE).
 # Every step runs to its end and leaves its log and exit code in SIGNOFF_STEP_DIR. An own check whose step name
 # stands as a key in signoff/pending is reported as open; any other miss fails the target, which names every step
 # that failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
-RELEASES := 1.0 1.1 1.2 1.3
-SIGNOFF_RELEASES ?= 1.3
+RELEASES := 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_RELEASES ?= 1.4
+SIGNOFF_REBUILT ?=
 SIGNOFF_PENDING := signoff/pending
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEP_DIR := $(BUILD_DIR)/signoff-steps
 
 ifneq ($(filter-out $(RELEASES),$(SIGNOFF_RELEASES)),)
 $(error SIGNOFF_RELEASES names $(filter-out $(RELEASES),$(SIGNOFF_RELEASES)), which is not one of $(RELEASES))
+endif
+ifneq ($(filter-out 1.0 1.1 1.2,$(SIGNOFF_REBUILT)),)
+$(error SIGNOFF_REBUILT names $(filter-out 1.0 1.1 1.2,$(SIGNOFF_REBUILT)), which has no digests)
 endif
 
 # The sign-offs run one at a time with one make job beside them, at 6 jobs each: 43,783 MB at most in signoff-12,
@@ -233,13 +240,17 @@ SIGNOFF_OWN_ECO2 := $(addprefix $(ECO2)-,check-power-runs $(filter-out $(SIGNOFF
     check-density gate equiv $(SIGNOFF_AFTER))
 SIGNOFF_OWN_ECO3 := $(addprefix $(ECO3)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(ECO3_CHECKS)) \
     check-density gate equiv check-layers $(SIGNOFF_AFTER))
+SIGNOFF_OWN_REL14 := $(addprefix $(REL14)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(REL14_CHECKS)) \
+    check-density gate equiv $(SIGNOFF_AFTER))
 
 SIGNOFF_STEPS_1.0 := sign-off $(SIGNOFF_OWN)
 SIGNOFF_STEPS_1.1 := $(ECO1)-sign-off $(SIGNOFF_OWN_ECO1)
 SIGNOFF_STEPS_1.2 := $(ECO2)-sign-off $(SIGNOFF_OWN_ECO2)
 SIGNOFF_STEPS_1.3 := $(ECO3)-sign-off $(SIGNOFF_OWN_ECO3)
+SIGNOFF_STEPS_1.4 := $(REL14)-sign-off $(SIGNOFF_OWN_REL14)
 SIGNOFF_STEPS := $(foreach release,$(RELEASES),\
-    $(if $(filter $(release),$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS_$(release)),rebuilt-$(release)))
+    $(if $(filter $(release),$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS_$(release)),\
+    $(if $(filter $(release),$(SIGNOFF_REBUILT)),rebuilt-$(release))))
 SIGNOFF_RUNS := $(filter %sign-off,$(SIGNOFF_STEPS))
 
 chain_steps = $(if $(word 2,$(1)),$(eval step-$(word 2,$(1)): | step-$(word 1,$(1)))$(call chain_steps,$(wordlist 2,$(words $(1)),$(1))))
@@ -248,6 +259,7 @@ $(call chain_steps,$(SIGNOFF_OWN))
 $(call chain_steps,$(SIGNOFF_OWN_ECO1))
 $(call chain_steps,$(SIGNOFF_OWN_ECO2))
 $(call chain_steps,$(SIGNOFF_OWN_ECO3))
+$(call chain_steps,$(SIGNOFF_OWN_REL14))
 
 # release 1.0. The scan definition is built by a make of its own with the routed netlist named, since NETLIST is
 # exported and a step's make would otherwise take the synthesis netlist's folder; the gate benches read it too, so
@@ -292,6 +304,14 @@ step-$(ECO3)-gate: eco3-scan-def
 step-$(ECO3)-check-power step-$(ECO3)-check-views: step-$(ECO3)-sign-off
 step-$(ECO3)-check-views: eco3-handoff handoff
 step-$(ECO3)-equiv: eco3-final eco3-synth
+
+# release 1.4
+step-$(REL14)-sign-off: STEP = $(SIGNOFF) run $(REL14_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
+step-$(REL14)-sign-off: rel14-final rel14-scan-def
+$(addprefix step-$(REL14)-,$(REL14_CHECKS) check-power-runs check-density gate equiv): rel14-final
+step-$(REL14)-gate: rel14-scan-def
+step-$(REL14)-check-power step-$(REL14)-check-views: step-$(REL14)-sign-off
+step-$(REL14)-check-views: rel14-handoff
 
 # digests of the released layouts
 RELEASE_DIGESTS := signoff/release_digests.tsv

@@ -23,10 +23,18 @@ CHAINS_CASES := chains_pass chains_other chains_swapped
 CASES_FAIL += spares_used_untied spares_used_plan scan_used_other scan_used_off chains_other chains_swapped
 CASES_PASS += spares_used scan_used chains_pass
 CASES := $(CASES_FAIL) $(CASES_PASS)
-.PHONY: check-cases-scripts check-cases-mask-layers $(addprefix case-,$(CASES))
+# the cases of release 1.3's metal-only change, which stay out of CI with the change
+ECO3_CASES := $(MASK_CASES_FAIL) $(MASK_CASES_PASS) $(SPARES_USED_CASES) spares_used_plan scan_used scan_used_other \
+    scan_used_off $(CHAINS_CASES)
+.PHONY: check-cases-scripts check-cases-eco3 check-cases-mask-layers $(addprefix case-,$(CASES))
 
-check-cases-scripts: $(addprefix case-,$(CASES))
-	@echo "check-cases-scripts: $(words $(CASES_FAIL)) cases failed and $(words $(CASES_PASS)) passed, as expected"
+check-cases-scripts: $(addprefix case-,$(filter-out $(ECO3_CASES),$(CASES)))
+	@echo "check-cases-scripts: $(words $(filter-out $(ECO3_CASES),$(CASES_FAIL))) cases failed and" \
+	    "$(words $(filter-out $(ECO3_CASES),$(CASES_PASS))) passed, as expected"
+
+check-cases-eco3: $(addprefix case-,$(ECO3_CASES))
+	@echo "check-cases-eco3: $(words $(filter $(ECO3_CASES),$(CASES_FAIL))) cases failed and" \
+	    "$(words $(filter $(ECO3_CASES),$(CASES_PASS))) passed, as expected"
 
 check-cases-mask-layers: $(addprefix case-,$(MASK_CASES_FAIL) $(MASK_CASES_PASS))
 	@echo "check-cases-mask-layers: $(words $(MASK_CASES_FAIL)) cases failed and $(words $(MASK_CASES_PASS)) passed," \
