@@ -1,5 +1,6 @@
 # core clock tree of one mode at the slow, fast and typical corners: openroad -exit scripts/check_clocks.tcl, with
-# LAYOUT_DEF, VIEWS_DIR (netlist and parasitics of the layout), CLOCK_MODE and CLOCK_TABLE set
+# LAYOUT_DEF, VIEWS_DIR (netlist and each corner's parasitics of the layout), CLOCK_MODE and CLOCK_TABLE set
+source flow/settings.tcl
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set mode $::env(CLOCK_MODE)
@@ -39,10 +40,56 @@ foreach ram $::env(RAM_MASTERS) {
     read_lef $sram/lef/$ram.lef
 }
 read_def $::env(LAYOUT_DEF)
-foreach corner $corner_names {
-    read_spef -corner $corner $views/$top.spef
-}
 set parasitics [string trim [read [open $views/parasitics.txt]]]
+
+# each corner's parasitics, the extraction scaled by the corner's factor of the hand-off
+set spef_files {}
+set wires {}
+foreach corner $corner_names {
+    if {![dict exists $handoff_rc $corner]} {
+        error "check_clocks: flow/settings.tcl gives no interconnect factor for the $corner corner"
+    }
+    set spef $views/${top}_$corner.spef
+    if {![file exists $spef]} {
+        error "check_clocks: no parasitics for the $corner corner, $spef is missing"
+    }
+    if {[file size $spef] == 0} {
+        error "check_clocks: no parasitics for the $corner corner, $spef is empty"
+    }
+    dict set spef_files $corner $spef
+    dict set wires $corner [exec awk {
+        $1 == "*C_UNIT" {unit = $2 * ($3 == "FF" ? 0.001 : $3 == "PF" ? 1 : 0)}
+        $1 == "*D_NET" {sum += $3}
+        END {printf "%.6f", sum * unit}
+    } $spef]
+}
+
+# Every corner's net capacitance over its factor must give the same extraction, within 0.1%. This stops on a file
+# copied from another corner or scaled by another factor, either of which would shift every figure of the table.
+set extraction [lindex [lsort -real [lmap corner $corner_names {
+    expr {[dict get $wires $corner] / [dict get $handoff_rc $corner]}
+}]] [expr {[llength $corner_names] / 2}]]
+if {$extraction <= 0.0} {
+    error "check_clocks: the parasitics give no net capacitance, or in a unit other than PF and FF"
+}
+set scaled_wrong {}
+foreach corner $corner_names {
+    set scale [expr {[dict get $wires $corner] / $extraction}]
+    if {abs($scale / [dict get $handoff_rc $corner] - 1.0) > 0.001} {
+        lappend scaled_wrong [format "%s holds %.3f times the extraction where the %s corner's factor is %s" \
+            [dict get $spef_files $corner] $scale $corner [dict get $handoff_rc $corner]]
+    }
+}
+if {[llength $scaled_wrong]} {
+    error "check_clocks: [join $scaled_wrong {, and }]"
+}
+foreach corner $corner_names {
+    read_spef -corner $corner [dict get $spef_files $corner]
+}
+set spef_lines [lmap corner $corner_names {
+    format "parasitics %s: %s, the extraction scaled by %s, %.1f pF on the nets" $corner \
+        [dict get $spef_files $corner] [dict get $handoff_rc $corner] [dict get $wires $corner]
+}]
 
 # The SDC is read as before the tree, which keeps the port budgets on ideal clocks. They play no part here, and
 # their reference pins would cost a full timing update for each mode.
@@ -303,7 +350,7 @@ foreach corner $corner_names {
 
 # table
 set format "%-8s %-8s %9s %8s %9s %8s %11s %9s %11s %9s %16s %16s %14s  %s"
-set lines [list "parasitics: $parasitics" \
+set lines [list "parasitics: $parasitics" {*}$spef_lines \
     [format $format mode corner registers "RAM pins" "insertion" skew register register RAM RAM \
         "RAM on capture" "RAM on mean" "clock slew" "feed aim"] \
     [format $format "" "" "" "" ns ns "earliest ns" "mean ns" "earliest ns" "latest ns" \

@@ -1,5 +1,6 @@
 # scan enable tree at the slow, fast and typical corners: openroad -exit scripts/check_scan_enable.tcl, with
-# LAYOUT_DEF, VIEWS_DIR (netlist and parasitics of the layout) and SCAN_ENABLE_TABLE set
+# LAYOUT_DEF, VIEWS_DIR (netlist and each corner's parasitics of the layout) and SCAN_ENABLE_TABLE set
+source flow/settings.tcl
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set views $::env(VIEWS_DIR)
@@ -32,10 +33,56 @@ foreach ram $::env(RAM_MASTERS) {
     read_lef $sram/lef/$ram.lef
 }
 read_def $::env(LAYOUT_DEF)
-foreach corner $corner_names {
-    read_spef -corner $corner $views/$top.spef
-}
 set parasitics [string trim [read [open $views/parasitics.txt]]]
+
+# each corner's parasitics, the extraction scaled by the corner's factor of the hand-off
+set spef_files {}
+set wires {}
+foreach corner $corner_names {
+    if {![dict exists $handoff_rc $corner]} {
+        error "check_scan_enable: flow/settings.tcl gives no interconnect factor for the $corner corner"
+    }
+    set spef $views/${top}_$corner.spef
+    if {![file exists $spef]} {
+        error "check_scan_enable: no parasitics for the $corner corner, $spef is missing"
+    }
+    if {[file size $spef] == 0} {
+        error "check_scan_enable: no parasitics for the $corner corner, $spef is empty"
+    }
+    dict set spef_files $corner $spef
+    dict set wires $corner [exec awk {
+        $1 == "*C_UNIT" {unit = $2 * ($3 == "FF" ? 0.001 : $3 == "PF" ? 1 : 0)}
+        $1 == "*D_NET" {sum += $3}
+        END {printf "%.6f", sum * unit}
+    } $spef]
+}
+
+# Every corner's net capacitance over its factor must give the same extraction, within 0.1%. This stops on a file
+# copied from another corner or scaled by another factor, either of which would shift every figure of the table.
+set extraction [lindex [lsort -real [lmap corner $corner_names {
+    expr {[dict get $wires $corner] / [dict get $handoff_rc $corner]}
+}]] [expr {[llength $corner_names] / 2}]]
+if {$extraction <= 0.0} {
+    error "check_scan_enable: the parasitics give no net capacitance, or in a unit other than PF and FF"
+}
+set scaled_wrong {}
+foreach corner $corner_names {
+    set scale [expr {[dict get $wires $corner] / $extraction}]
+    if {abs($scale / [dict get $handoff_rc $corner] - 1.0) > 0.001} {
+        lappend scaled_wrong [format "%s holds %.3f times the extraction where the %s corner's factor is %s" \
+            [dict get $spef_files $corner] $scale $corner [dict get $handoff_rc $corner]]
+    }
+}
+if {[llength $scaled_wrong]} {
+    error "check_scan_enable: [join $scaled_wrong {, and }]"
+}
+foreach corner $corner_names {
+    read_spef -corner $corner [dict get $spef_files $corner]
+}
+set spef_lines [lmap corner $corner_names {
+    format "parasitics %s: %s, the extraction scaled by %s, %.1f pF on the nets" $corner \
+        [dict get $spef_files $corner] [dict get $handoff_rc $corner] [dict get $wires $corner]
+}]
 
 # The mode constraints hold scan_en by case analysis, so only the environment is read: the port's driving cell,
 # the output loads and the derates. A virtual clock at the tester period starts the arrivals at the port.
@@ -203,7 +250,7 @@ foreach corner $corner_names {
 # table
 set kinds [lmap {kind count} [lsort -stride 2 -index 1 -integer -decreasing $load_kinds] {format "%d %s" $count $kind}]
 set format "%-8s %-7s %8s %9s  %s"
-set lines [list "parasitics: $parasitics" \
+set lines [list "parasitics: $parasitics" {*}$spef_lines \
     "tree: $tree_cells buffers and inverters on [dict size $tree_nets] nets" \
     "loads: [join $kinds {, }]" \
     [format $format corner figure ns "limit ns" "worst pin"]]

@@ -16,10 +16,10 @@ CHECKS := check-clocks check-scan-enable check-hold check-scan check-floorplan c
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(CHECKS)
 
-# netlist and parasitics of the layout
-$(CHECKS_DIR)/$(TOP).spef: $(CHECK_DEF) scripts/layout_views.tcl
+# netlist and parasitics of the layout, with each corner's parasitics beside them
+$(CHECKS_DIR)/$(TOP).spef: $(CHECK_DEF) scripts/layout_views.tcl scripts/spef_scale.py flow/settings.tcl
 	@mkdir -p $(CHECKS_DIR)
-	LAYOUT_DEF=$(CHECK_DEF) VIEWS_DIR=$(CHECKS_DIR) $(CHECK_OPENROAD) scripts/layout_views.tcl \
+	LAYOUT_DEF=$(CHECK_DEF) VIEWS_DIR=$(CHECKS_DIR) PYTHON=$(PYTHON) $(CHECK_OPENROAD) scripts/layout_views.tcl \
 	    > $(CHECKS_DIR)/views.log 2>&1 || (tail -n 20 $(CHECKS_DIR)/views.log; rm -f $@; false)
 
 $(CHECKS_DIR)/$(TOP).v: $(CHECKS_DIR)/$(TOP).spef

@@ -1,5 +1,6 @@
-# netlist and parasitics of a layout for the checks: openroad -exit scripts/layout_views.tcl, with LAYOUT_DEF and
-# VIEWS_DIR set
+# netlist and parasitics of a layout for the checks: openroad -exit scripts/layout_views.tcl, with LAYOUT_DEF,
+# VIEWS_DIR and PYTHON set
+source flow/settings.tcl
 set platform $::env(PLATFORM_DIR)
 set out $::env(VIEWS_DIR)
 set top $::env(TOP)
@@ -47,8 +48,12 @@ if {$routed && $open} {
     error "layout_views: $open nets are not routed, where $routed are"
 }
 
-# The kit has one rule set for extraction, and the same parasitics serve every corner.
+# The kit has one rule set for extraction. Power and the clock room read that extraction as it is, and each corner's
+# file is the same extraction scaled by the corner's factor of the hand-off, as sign-off reads it.
 file delete -force $out/$top.spef $out/parasitics.txt
+dict for {corner factor} $handoff_rc {
+    file delete -force $out/${top}_$corner.spef
+}
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -61,6 +66,14 @@ if {$routed} {
 }
 if {![file exists $out/$top.spef] || [file size $out/$top.spef] == 0} {
     error "layout_views: no parasitics were written"
+}
+
+# corners
+dict for {corner factor} $handoff_rc {
+    puts [exec $::env(PYTHON) scripts/spef_scale.py $out/$top.spef $out/${top}_$corner.spef $factor]
+    if {![file exists $out/${top}_$corner.spef] || [file size $out/${top}_$corner.spef] == 0} {
+        error "layout_views: no parasitics were written for the $corner corner"
+    }
 }
 
 set physical {}

@@ -13,8 +13,9 @@ $(CASE_CLOCKS_DIR)/$(TOP).def: $(CASE_CLOCKS_LAYOUT) tests/cases/delayed_layout.
 	LAYOUT_DEF=$(CASE_CLOCKS_LAYOUT) CASE_DIR=$(CASE_CLOCKS_DIR) $(CHECK_OPENROAD) tests/cases/delayed_layout.tcl \
 	    > $(CASE_CLOCKS_DIR)/case.log 2>&1 || (tail -n 20 $(CASE_CLOCKS_DIR)/case.log; rm -f $@; false)
 
-$(CASE_CLOCKS_DIR)/$(TOP).spef: $(CASE_CLOCKS_DIR)/$(TOP).def scripts/layout_views.tcl
-	LAYOUT_DEF=$< VIEWS_DIR=$(CASE_CLOCKS_DIR) $(CHECK_OPENROAD) scripts/layout_views.tcl \
+$(CASE_CLOCKS_DIR)/$(TOP).spef: $(CASE_CLOCKS_DIR)/$(TOP).def scripts/layout_views.tcl scripts/spef_scale.py \
+    flow/settings.tcl
+	LAYOUT_DEF=$< VIEWS_DIR=$(CASE_CLOCKS_DIR) PYTHON=$(PYTHON) $(CHECK_OPENROAD) scripts/layout_views.tcl \
 	    > $(CASE_CLOCKS_DIR)/views.log 2>&1 || (tail -n 20 $(CASE_CLOCKS_DIR)/views.log; rm -f $@; false)
 
 # A FAIL line of the table, at one corner and of one kind, must hold the text given: expect corner kind text.
@@ -73,3 +74,35 @@ check-cases-clock-room:
 	    || { tail -n 20 $(CASE_ROOM_DIR)/clock_room.log; echo "$@: no FAIL line for the pins on no leaf"; false; }
 	@grep '^FAIL\|^clock_room:' $(CASE_ROOM_DIR)/clock_room.log
 	@echo "$@: clock_room fails on the layout without a tree"
+
+# The case's views with one corner's parasitics broken: left out, empty, or the extraction as it is, which both
+# checks once read at every corner. Each check must stop on that corner before it times anything.
+CASE_PARASITICS_DIR := $(CASE_CLOCKS_DIR)/parasitics
+CASE_PARASITICS := missing empty unscaled
+.PHONY: check-cases-parasitics $(addprefix check-cases-parasitics-,$(CASE_PARASITICS))
+
+check-cases-parasitics: $(addprefix check-cases-parasitics-,$(CASE_PARASITICS))
+
+check-cases-parasitics-missing: CASE_BREAK = rm $(TOP)_fast.spef
+check-cases-parasitics-missing: CASE_STOP = no parasitics for the fast corner, \
+    $(CASE_PARASITICS_DIR)/missing/$(TOP)_fast.spef is missing
+check-cases-parasitics-empty: CASE_BREAK = rm $(TOP)_typical.spef && touch $(TOP)_typical.spef
+check-cases-parasitics-empty: CASE_STOP = no parasitics for the typical corner, \
+    $(CASE_PARASITICS_DIR)/empty/$(TOP)_typical.spef is empty
+check-cases-parasitics-unscaled: CASE_BREAK = rm $(TOP)_slow.spef && ln -s $(TOP).spef $(TOP)_slow.spef
+check-cases-parasitics-unscaled: CASE_STOP = $(CASE_PARASITICS_DIR)/unscaled/$(TOP)_slow.spef holds 1.000 times \
+    the extraction where the slow corner's factor is
+
+$(addprefix check-cases-parasitics-,$(CASE_PARASITICS)): check-cases-parasitics-%: $(CASE_CLOCKS_DIR)/$(TOP).spef
+	@rm -rf $(CASE_PARASITICS_DIR)/$* && mkdir -p $(CASE_PARASITICS_DIR)/$*
+	@views=$(abspath $(CASE_CLOCKS_DIR)); cd $(CASE_PARASITICS_DIR)/$* \
+	    && ln -s $$views/$(TOP).spef $$views/$(TOP)_*.spef $$views/$(TOP).v $$views/parasitics.txt . && $(CASE_BREAK)
+	@views=$(CASE_PARASITICS_DIR)/$*; for check in clocks scan_enable; do \
+	    if LAYOUT_DEF=$(CASE_CLOCKS_DIR)/$(TOP).def VIEWS_DIR=$$views CLOCK_MODE=func \
+	        CLOCK_TABLE=$$views/clocks.func.txt SCAN_ENABLE_TABLE=$$views/scan_enable.txt \
+	        $(CHECK_OPENROAD) scripts/check_$$check.tcl > $$views/$$check.log 2>&1; then \
+	        echo "$@: check_$$check passed with the broken parasitics"; exit 1; fi; \
+	    grep -F "check_$$check: $(CASE_STOP)" $$views/$$check.log || { tail -n 5 $$views/$$check.log; \
+	        echo "$@: check_$$check did not stop with: $(CASE_STOP)"; exit 1; }; \
+	done; \
+	echo "$@: check_clocks and check_scan_enable stop on the broken corner"
