@@ -247,8 +247,12 @@ Times are compared by the sign of their 32-bit difference.
 Records of equal time are written in lane order, lane 0 first, and records of one lane keep their completion order.
 
 A lane's watermark is the time of the last record of that lane that has passed the whole lane pipeline, with or without a bus cycle.
-The oldest match FIFO head, of lane j and time T, is written when every other enabled lane i has a watermark later than T, or equal to T with i greater than j.
-The watermarks of disabled lanes are ignored, and their pipelines and match FIFOs still drain.
+It counts while the lane is enabled and, once the lane is disabled, until the lane's pipeline and match FIFO hold no record.
+The oldest match FIFO head, of lane j and time T, is written when every other lane i whose watermark counts has a watermark later than T, or equal to T with i greater than j.
+A disabled lane's pipeline and match FIFO drain normally, and its records are written in time order with those of the other lanes.
+
+When the heads' times span more than 2^31 ticks, which source rule 3 rules out, the sign comparison is no order.
+The heads are then ranked by how far their times lie after the point 2^31 ticks before the last record written, so that one of them is always written.
 
 The record buffer drains on the east edge as three 64-bit beats a record: bits 63:0, then 127:64, then 191:128 with ``rec_last``.
 A beat moves when ``rec_valid`` and ``rec_ready`` are both high at a rising edge.
@@ -272,7 +276,7 @@ Full rate also needs the source to keep these rules:
 3. The times of the enabled lanes stay within 2^30 ticks of each other.
 
 ``tr_ready`` of a lane is low while the lane is disabled, while its match FIFO has too little room for every record that may still be in flight to it, while the core is in reset, and while a memory self-test runs.
-A source that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no stored record is lost.
+A source that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no stored record is lost, and every stored record is written at the latest once the lanes are disabled.
 
 Registers
 ---------

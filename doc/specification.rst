@@ -129,7 +129,10 @@ Merge and output details
 The merge keeps two candidate entries a lane and pops a lane's match FIFO whenever it holds fewer than two, so ``head_pop`` depends only on registers.
 Its first stage makes the six pairwise time compares and the twelve watermark compares, and its second reads the taken entry into the record buffer's write register.
 It writes at most one record a cycle, from one lane or several.
-A FIFO head that a disabled lane still shows holds the other lanes until it is a candidate.
+A lane's watermark stays in force after its enable falls until the lane holds no record, which the merge reads as the enable, two delayed copies of it and the lane's ``idle``.
+The delayed copies cover a record transferred in the cycle in which the enable falls, which ``idle`` shows two cycles later.
+A register keeps the time of the last record taken, and each candidate's time is compared with it as well as with the others, so that the candidates are ranked by their distance from the point 2^31 ticks before it.
+The rank equals the sign comparison while the candidates lie within 2^31 ticks at or after that time, and is total otherwise.
 
 The record buffer reads a record at the earliest two edges after its write, and keeps three credits for the capture flops, a staging register and the output register.
 ``STATUS`` counts a record in the buffer level from the merge output until its last beat leaves the east edge.
