@@ -5,6 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 Each row is a fault that the plan's review showed with a failing case, and the plan and the specification were changed as the fix column says.
 Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan, rows E1 to E11 from the review of release 1.1, and rows P1 to P8 from the review of release 1.2's spare cells.
 Rows M1 to M10 give the risks of release 1.3's metal-only change, each with the check that covers it.
+Rows F1 to F3 give the two merge faults that release 1.4 mends and a hazard of its fresh layout, each with the run that covers it.
 A run named in the last column is a testbench run (``test=NAME``) or a flow run.
 
 .. list-table::
@@ -304,3 +305,18 @@ The connections are planned on 1.2's netlist by ``eco/metal_plan.py``, which fin
      - medium
      - The IDCODE version field becomes 2. Test logic gives the scan definition for each release, picked by IDCODE, and 1.0 to 1.2 by the chip's own records or by ``ID``.
      - Test logic, Scan chains, and the TAP runs of M9
+   * - F1
+     - A lane disabled in traffic. Lane 0 stores a record of time T every fourth cycle and lane 1 a record of T+1 two edges earlier, and ``CTRL`` clears both enables before lane 0 carries T+1. The merge ignored a disabled lane's watermark, so lane 1's head was taken while lane 0's record of T was still in its L0 to L6 (3 to 8 of 24 disables on 1.3, and the same at equal times between lanes 1 and 2).
+     - high
+     - A lane's watermark stays in force after its enable falls until the lane holds no record, which the merge reads as the enable, two delayed copies of it and the lane's ``idle``.
+     - ``test=disable`` (48 disables, each one cycle later into the stream) and the disabled lane of ``test=merge``, both checked in time order
+   * - F2
+     - Three lanes around the time circle. Lanes at 0, 0x55555555 and 0xAAAAAAAA, which break source rule 3, each store one record. Compared pairwise by the sign of their difference, each record lost to another, so none was written, ``STATUS.drained`` stayed 0 and no enable was taken, even once the lanes were disabled.
+     - high
+     - The candidates are ranked by how far their times lie after the point 2^31 ticks before the last record taken, which is total and equals the sign comparison while rule 3 holds.
+     - ``test=circle`` (three spreads of lane times), which expects every record out once the lanes are disabled, ``STATUS.drained`` and the next enable
+   * - F3
+     - Test program. Release 1.4 is laid out afresh, so its chains differ from those of 1.3, while ``ID`` and IDCODE read as in 1.3. A tester that reaches the block through the TAP alone cannot tell the two apart, as in M10.
+     - medium
+     - None in 1.4, which changes no function but the merge. Test logic gives the scan definition of each release, and the test program takes 1.3 or 1.4 from the chip's own records.
+     - Test logic, Scan chains (open)
