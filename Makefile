@@ -374,7 +374,7 @@ step-%:
 signoff:
 	rm -rf $(SIGNOFF_STEP_DIR) && mkdir -p $(SIGNOFF_STEP_DIR)
 	@echo "signoff: in full $(or $(SIGNOFF_RELEASES),none); held to $(RELEASE_DIGESTS):" \
-	    "$(or $(filter-out $(SIGNOFF_RELEASES),$(RELEASES)),none)"
+	    "$(or $(SIGNOFF_REBUILT),none)"
 	@sh scripts/peak_memory.sh $(SIGNOFF_STEP_DIR)/peak_memory.txt & sampler=$$!; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix step-,$(SIGNOFF_RUNS) $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))); \
 	kill $$sampler; echo "signoff: peak memory in use $$(cat $(SIGNOFF_STEP_DIR)/peak_memory.txt) MB"
