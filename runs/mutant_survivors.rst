@@ -74,3 +74,13 @@ While the buffer stays full, the next cycle sets the bit again whichever of the 
    * - 109 (control)
      - ``s3_valid`` held at 1 where stage 4 takes its data
      - drawn and counted again in this run (mutant 104 was set aside by the command's rule instead), and survives, for the reason given for 1.0
+
+Release 1.4
+-----------
+
+The mutation check of the 1.4 configuration ran on the patched RTL of 1.4 with its bench, the disable and circle runs included, in the release run signoff-16.
+It caught 28 of 30 mutants in all modules and 19 of 20 in control logic, with 3 of each proved equivalent, and coverage was 100% of lines (1,096) and branches (457).
+Three mutants were drawn in the merge, an enable copy held at 1 (16), the room term (94) and a candidate bit inverted (95), and the in-order, output and workload runs caught them.
+The survivors are the self-test hold term left out of the watermark of lane 3 (13) and of lane 2 (106, control), and ``u_lane0.u_trigger.hop1`` without its reset (24).
+In 1.4 the merge reads a disabled lane's watermark until the lane holds no record, but a self-test run clears every lane pipeline, match FIFO and merge slot, and no record is taken while it runs, so the watermark that the mutant leaves behind is never compared before the next enable clears it.
+No test at the ports under the interface's rules was found that shows them, and they stay listed.

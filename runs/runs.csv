@@ -63,3 +63,8 @@ signoff-eco3-2,2026-12-26,6012436,sign-off of 1.3 in the work tree (slack frozen
 signoff-13,2026-12-26,5c26835,make signoff from a clean checkout beside the locked limits (1.3 in full),,,,,,,stopped after 13 min while building 1.0 when signoff-eco3-2 showed the rerouted-net goal too low; not counted
 signoff-14,2026-12-26,49f42be,make signoff from a clean checkout beside the locked limits (1.3 in full),,,,,,3336368,HOME set to an empty folder; 1.0 1.1 1.2 equal to their digests; 1.3 DEF equal to eco3-7; sign-off at 8 jobs killed by the machine's memory after 36 min with 15 checks passed; own steps of 1.3 pass but eco3-check-power and eco3-check-views (no sign-off results) and eco3-check-density (open); peak memory 48327 MB; 5403 s; exit 2
 signoff-15,2026-12-26,49f42be,the 1.3 sign-off of signoff-14's checkout run alone at 6 jobs,,,,,,,stopped after 51 min when the session's work was handed over; 19 checks had passed (rebuilt lock design size bench structure antenna coverage equiv crossings placement frozen rtl power lvs gatesim drc grid macros) and none had failed; not counted
+rel14-1,2026-12-27,6de8e95,floorplan (release 1.4 laid out afresh),,,,,,,the flow's floorplan sized the outline from the cell area of 1.4 (106720 cells): die 7.7 um wider than the frozen one and another pin order; the floorplan check failed on the pin order; not kept
+rel14-2,2026-12-27,6de8e95,detailed route and spares (release 1.4),0.482,0,0.045,0,0,3358632,the flow of 1.0 on the 1.4 RTL in the frozen outline (eco/floorplan_1.4.tcl) at 62.3%; 138 spare clusters (2622 cells) added by 1.2's scripts; reach 235.38 um; hold cells 1.41%; chains 2126 to 2127; density at placement 0.729 (open); kept
+signoff-rel14-1,2026-12-27,9e34f21,sign-off of 1.4 in the work tree (whole at 4 jobs),,,,,,3358632,killed by the machine's memory after 12 min (48327 MB with the equivalence step and five clock checks beside it); 9 checks had passed (rebuilt lock design size structure bench antenna equiv coverage); not counted
+signoff-rel14-2,2026-12-27,8f6436b,sign-off of 1.4 in the work tree (whole at 5 jobs),,,,,,3358632,stopped after 2 min to start the release run; not counted
+signoff-16,2026-12-27,03227d2,make signoff from a clean checkout beside the locked limits (1.4 in full),0.2667,,0.0291,0,0,3358632,HOME set to an empty folder; 1.4 DEF equal to rel14-2; SIGNOFF PASS (31 passed; lock compared; frozen spare stage kept; goals met); every own step passed but rel14-check-density (open); 113 min; peak 44515 MB

@@ -44,3 +44,18 @@ tabouret_bcr_eco2,setup_slack_ns,0.17554
 tabouret_bcr_eco2,synth_cells,108246
 tabouret_bcr_eco2,timed_endpoints,408936
 tabouret_bcr_eco2,wire_length_um,1.3997e+07
+tabouret_bcr_rel14,bench_accept_permille,1000
+tabouret_bcr_rel14,bench_cycles,3615
+tabouret_bcr_rel14,cell_area_um2,3.35863e+06
+tabouret_bcr_rel14,core_area_um2,7.81635e+06
+tabouret_bcr_rel14,die_area_um2,8.12659e+06
+tabouret_bcr_rel14,excepted_endpoints,128556
+tabouret_bcr_rel14,exceptions,12
+tabouret_bcr_rel14,hold_slack_ns,0.029069
+tabouret_bcr_rel14,max_delays_ns,117.692
+tabouret_bcr_rel14,period_ns,7.692
+tabouret_bcr_rel14,power_mw,138.665
+tabouret_bcr_rel14,setup_slack_ns,0.266714
+tabouret_bcr_rel14,synth_cells,106702
+tabouret_bcr_rel14,timed_endpoints,409444
+tabouret_bcr_rel14,wire_length_um,1.35261e+07
