@@ -7,9 +7,8 @@ Its outline was fixed at RTL freeze at 3,973.92 x 2,044.98 um (8.127 mm2).
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid, and leaves TopMetal2 to the chip.
 The ports and registers are specified in the interface document, and the floorplan, clocking and grid in the physical design document.
 
-The figures below come from the route-13 layout, built by the flow at commit 731313c, unless a section names another run.
-Sign-off figures are from the whole sign-off of that layout (signoff-6).
-Release 1.1 is a functional change made as an ECO on that layout, and what it and releases 1.2 and 1.3 change for the chip is given in a section for each.
+The figures below are those of release 1.4, from its release run signoff-16 (``make signoff`` on a clean checkout of commit 03227d2), whose whole sign-off passed, and from the project's steps in that run, unless a section names another run.
+Releases 1.1 to 1.3 were changes made on the layout of release 1.0, and 1.4 is laid out afresh; what each changes for the chip is given in a section of its own.
 
 Clocks
 ------
@@ -41,68 +40,46 @@ The block is timed with each clock pin driven as by sg13g2_buf_8, every other in
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The table gives the arrival of ``clk_core`` at the register clock pins and at the 72 RAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the 18 RAMs), counted from the ``clk_core`` pin.
-It comes from the clock check on the route-13 layout with its own extraction (``make check-clocks``, run on 2026-12-25), which takes each arrival midway between its early and late value.
+The table gives the arrival of ``clk_core`` at the register clock pins and at the 72 RAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the 18 RAMs), counted from the ``clk_core`` pin, on the layout of release 1.4.
+It comes from the clock check (``make rel14-check-clocks``), which reads the block's extraction scaled to each corner as the sign-off and the hand-off views do (1.12 at slow, 0.88 at fast), and takes each arrival midway between its early and late value.
 The check's table gives each of these columns.
-The bist mode clocks as func, and capture as shift, and their figures are the same.
-In shift and capture the registers include the 112 fabric registers and lockup latches, which then take ``clk_core`` through the fabric clock mux, and the latest of them sets the latest arrival.
+In shift and capture the registers include the 112 fabric registers and lockup latches, which then take ``clk_core`` through the fabric clock mux, and every mode gives the same figures.
 
-.. list-table:: ``clk_core`` arrival (ns)
+.. list-table:: ``clk_core`` arrival, release 1.4 (ns)
    :header-rows: 1
 
-   * - Mode
-     - Corner
+   * - Corner
      - Registers, earliest
      - Registers, mean
      - Registers, latest
      - RAM pins, earliest
      - RAM pins, latest
-   * - func, bist
-     - slow
-     - 2.363
-     - 2.462
-     - 2.634
-     - 1.927
-     - 2.434
-   * - func, bist
-     - typical
-     - 1.647
-     - 1.721
-     - 1.877
-     - 1.378
-     - 1.724
-   * - func, bist
-     - fast
-     - 1.218
-     - 1.283
-     - 1.423
-     - 1.050
-     - 1.306
-   * - shift, capture
-     - slow
-     - 2.363
-     - 2.462
-     - 2.740
-     - 1.927
-     - 2.434
-   * - shift, capture
-     - typical
-     - 1.647
-     - 1.721
-     - 1.985
-     - 1.378
-     - 1.724
-   * - shift, capture
-     - fast
-     - 1.218
-     - 1.283
-     - 1.537
-     - 1.050
-     - 1.306
+     - Skew
+   * - slow
+     - 1.968
+     - 2.052
+     - 2.252
+     - 1.524
+     - 1.697
+     - 0.284
+   * - typical
+     - 1.251
+     - 1.322
+     - 1.468
+     - 0.986
+     - 1.147
+     - 0.217
+   * - fast
+     - 0.833
+     - 0.903
+     - 1.036
+     - 0.672
+     - 0.821
+     - 0.204
 
 Sign-off reports the mean arrival at the register clock pins of each clock, with its own extraction.
 
-.. list-table:: Mean clock arrival at the registers, signoff-6 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff-16 (ns)
    :header-rows: 1
 
    * - Clock
@@ -110,20 +87,19 @@ Sign-off reports the mean arrival at the register clock pins of each clock, with
      - typical
      - fast
    * - ``clk_core``, every mode
-     - 2.576
-     - 1.721
-     - 1.214
+     - 2.052
+     - 1.322
+     - 0.903
    * - ``hclk``, func and bist
-     - 1.194
-     - 0.756
-     - 0.513
+     - 1.318
+     - 0.848
+     - 0.577
    * - ``tck``, every mode
-     - 0.566
-     - 0.361
-     - 0.246
+     - 0.594
+     - 0.377
+     - 0.257
 
-At the typical corner both give 1.721 ns for ``clk_core``.
-At the slow and fast corners the sign-off figures lie about 5% further out, later at slow and earlier at fast.
+Both give the same mean for ``clk_core`` at every corner, since the clock check reads the parasitics that the sign-off reads.
 
 RAM clock advance
 ~~~~~~~~~~~~~~~~~
@@ -133,7 +109,7 @@ Every RAM clock pin must arrive no later than the mean of the flops that capture
 The feed aims at 0.3 to 0.5 ns at the slow corner.
 As built, the clock check passes in all four modes with these figures, which are the same in every mode:
 
-.. list-table:: RAM clock pins ahead of their read capture flops (ns)
+.. list-table:: RAM clock pins ahead of their read capture flops, release 1.4 (ns)
    :header-rows: 1
 
    * - Corner
@@ -141,16 +117,16 @@ As built, the clock check passes in all four modes with these figures, which are
      - Ahead of the register mean
      - In the feed's aim
    * - slow
-     - 0.058 to 0.530
-     - 0.028 to 0.535
+     - 0.333 to 0.541
+     - 0.355 to 0.528
      - 60 of 72 pins
    * - typical
-     - 0.038 to 0.358
-     - -0.003 to 0.343
+     - 0.150 to 0.323
+     - 0.174 to 0.335
      - 
    * - fast
-     - 0.026 to 0.255
-     - -0.023 to 0.233
+     - 0.063 to 0.219
+     - 0.082 to 0.231
      - 
 
 The advance lies inside the block and needs nothing from the chip.
@@ -239,7 +215,7 @@ The lanes run at full rate while the record buffer has room and the cycle record
 3. The times of the enabled lanes stay within 2^30 ticks of each other.
 
 Bursts up to one stored record a cycle are absorbed by the record buffer, and above that a lane's ``tr_ready`` falls once its match FIFO holds more than six records.
-A controller that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no stored record is lost.
+A controller that breaks rule 2 or 3 can stall the lanes and, by rule 3, reorder records, but no stored record is lost, and every stored record is written at the latest once the lanes are disabled.
 Software sets lane enables only while all lanes are disabled and drained, which clears every lane's time, and after a memory self-test it enables the lanes again and the controller restarts all of them from a common time.
 
 Supply taps
@@ -249,9 +225,9 @@ Each rail has five tap pins on each of the north and south edges, ten a rail, on
 A tap pin is 10 x 10 um, and the tap centres lie at 0.1, 0.3, 0.5, 0.7 and 0.9 of the core width.
 The chip reaches the taps from its TopMetal2 straps through TopVia2.
 
-The currents are those of the sign-off drop analysis (signoff-6) at the workload run's power, 137.8 mW at the typical corner, summed over the grid segments that leave each tap.
-A rail carries 114.9 mA in all.
-The power check (``make check-power``, run on 2026-12-25 on the route-13 layout) finds the workload heavier than the self-test, at 136.9 mW against 124.9 mW, so these currents stand for the heavier workload without scaling.
+The currents are those of the sign-off drop analysis (signoff-16) at the workload run's power, 138.7 mW at the typical corner, summed over the grid segments that leave each tap.
+A rail carries 115.6 mA in all.
+The power check (``make rel14-check-power`` in signoff-16) finds the workload heavier than the self-test, at 137.7 mW against 126.0 mW, so these currents stand for the heavier workload without scaling.
 The last column is 1.25 times the current, the margin at which the grid is judged.
 
 .. list-table::
@@ -273,118 +249,118 @@ The last column is 1.25 times the current, the margin at which the grid is judge
      - south
      - 2.02 to 12.02
      - 1,196.210
-     - 12.6
-     - 15.8
+     - 13.0
+     - 16.2
    * - ``VSS``
      - south
      - 2.02 to 12.02
      - 1,986.960
-     - 13.2
-     - 16.5
+     - 12.7
+     - 15.9
    * - ``VSS``
      - south
      - 2.02 to 12.02
      - 2,777.710
-     - 11.9
-     - 14.8
+     - 12.2
+     - 15.3
    * - ``VSS``
      - south
      - 2.02 to 12.02
      - 3,568.465
-     - 7.9
-     - 9.8
+     - 8.3
+     - 10.3
    * - ``VDD``
      - south
      - 18.02 to 28.02
      - 405.455
-     - 13.1
+     - 13.0
      - 16.3
    * - ``VDD``
      - south
      - 18.02 to 28.02
      - 1,196.210
-     - 13.0
-     - 16.2
+     - 13.4
+     - 16.7
    * - ``VDD``
      - south
      - 18.02 to 28.02
      - 1,986.960
-     - 13.2
-     - 16.5
+     - 12.6
+     - 15.8
    * - ``VDD``
      - south
      - 18.02 to 28.02
      - 2,777.710
-     - 12.2
-     - 15.2
+     - 12.6
+     - 15.8
    * - ``VDD``
      - south
      - 18.02 to 28.02
+     - 3,568.465
+     - 8.0
+     - 10.0
+   * - ``VDD``
+     - north
+     - 2,016.96 to 2,026.96
+     - 405.455
+     - 11.6
+     - 14.5
+   * - ``VDD``
+     - north
+     - 2,016.96 to 2,026.96
+     - 1,196.210
+     - 13.2
+     - 16.5
+   * - ``VDD``
+     - north
+     - 2,016.96 to 2,026.96
+     - 1,986.960
+     - 12.6
+     - 15.7
+   * - ``VDD``
+     - north
+     - 2,016.96 to 2,026.96
+     - 2,777.710
+     - 11.1
+     - 13.8
+   * - ``VDD``
+     - north
+     - 2,016.96 to 2,026.96
      - 3,568.465
      - 7.5
      - 9.3
-   * - ``VDD``
-     - north
-     - 2,016.96 to 2,026.96
-     - 405.455
-     - 11.2
-     - 14.0
-   * - ``VDD``
-     - north
-     - 2,016.96 to 2,026.96
-     - 1,196.210
-     - 12.9
-     - 16.2
-   * - ``VDD``
-     - north
-     - 2,016.96 to 2,026.96
-     - 1,986.960
-     - 13.2
-     - 16.5
-   * - ``VDD``
-     - north
-     - 2,016.96 to 2,026.96
-     - 2,777.710
-     - 11.3
-     - 14.1
-   * - ``VDD``
-     - north
-     - 2,016.96 to 2,026.96
-     - 3,568.465
-     - 7.3
-     - 9.2
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 405.455
-     - 11.7
-     - 14.6
+     - 12.1
+     - 15.1
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 1,196.210
-     - 12.5
-     - 15.6
+     - 12.6
+     - 15.8
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 1,986.960
-     - 13.2
-     - 16.4
+     - 12.7
+     - 15.9
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 2,777.710
-     - 11.1
-     - 13.9
+     - 11.0
+     - 13.7
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 3,568.465
-     - 7.7
-     - 9.7
+     - 7.8
+     - 9.8
 
-At 70% of TopVia2's limit of 10 mA a cut, the busiest tap (16.5 mA at 1.25 times) needs at least three TopVia2 cuts, and a 10 x 10 um pin holds 25.
+At 70% of TopVia2's limit of 10 mA a cut, the busiest tap (16.7 mA at 1.25 times) needs at least three TopVia2 cuts, and a 10 x 10 um pin holds 25.
 
 The two bars of an edge are 16 um apart centre to centre.
 The chip's TopMetal2 straps above them must keep the kit's TM2.bR spacing of 5 um wherever one is wider than 5 um and they run side by side for over 50 um, so straps centred on the two bars can be at most 11 um wide.
@@ -399,21 +375,21 @@ The block's share is its own drop from the taps inward, which sign-off measured 
    :header-rows: 1
 
    * - Rail
-     - Block's drop at the workload, signoff-6
+     - Block's drop at the workload, signoff-16
      - Block's drop at 1.25 times
      - Left to the chip up to the taps, at 1.25 times
    * - ``VDD``
-     - 5.50 mV (0.458%)
-     - 6.87 mV (0.573%)
-     - 17.1 mV (1.43%)
+     - 5.85 mV (0.488%)
+     - 7.32 mV (0.610%)
+     - 16.7 mV (1.39%)
    * - ``VSS``
-     - 6.29 mV (0.524%)
-     - 7.87 mV (0.655%)
-     - 16.1 mV (1.34%)
+     - 6.38 mV (0.531%)
+     - 7.97 mV (0.664%)
+     - 16.0 mV (1.34%)
 
 The last column is what the chip's grid may drop from its supply up to the taps, with the taps carrying 1.25 times the currents above.
 The taps of a rail should see the same drop, because the block's figures assume one potential at all ten.
-The power check also finds the busiest grid segment of each rail at 51% of its DC current limit at 1.25 times the current.
+The power check also finds the busiest grid segment at 57% of its DC current limit on ``VDD`` and 48% on ``VSS``, at 1.25 times the current.
 
 Test access
 -----------
@@ -433,7 +409,7 @@ For the chip they come down to these rules:
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff`` from the final layout, and ``make check-views`` reads each of them back as the chip would.
+``make rel14-handoff`` builds the views of release 1.4 into ``build/rel14/handoff`` from its final layout, with the spare map beside them, and ``make rel14-check-views`` reads each of them back as the chip would.
 The folder holds the views and two stamps alone, and no view names a path of the machine that built it.
 
 .. list-table::
@@ -461,8 +437,8 @@ The folder holds the views and two stamps alone, and no view names a path of the
      - ``tabouret_bcr_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
      - one flat file for each mode, with driving cells named without a library, so that each reads at any corner
 
-The pin order (``flow/pin_order.tsv``) and the scan definition (``doc/scan_chains.def``) are committed views.
-Each says that it is generated and by what, sign-off compares each with the one built from the checkout, and only ``make renew-pin-order`` and ``make renew-scan-def`` change them.
+The pin order (``flow/pin_order.tsv``, that of release 1.0) and the scan definition (``doc/scan_chains_1.4.def``) are committed views.
+Each says that it is generated and by what, sign-off compares each with the one built from the checkout, and only ``make renew-pin-order`` and ``make rel14-renew-scan-def`` change them.
 
 Views
 ~~~~~
@@ -472,7 +448,7 @@ Views
 
    * - View
      - Read back by
-     - Result on the route-13 hand-off
+     - Result on the hand-off of signoff-16
    * - GDS
      - ``scripts/check_gds.py``
      - one top cell, outline equal to the die, no TopMetal2 layer, every cell defined, the same file as sign-off reads
@@ -481,10 +457,10 @@ Views
      - CLASS BLOCK, SIZE 3973.92 BY 2044.98, all 759 signal pins on the edge, layer and place of the pin order and the netlist's ports, ten tap pins a rail where the grid puts them, obstructions over the die on Metal1 to Metal5 and TopMetal1
    * - SDC and SPEF
      - ``scripts/check_sdc.tcl`` in OpenSTA
-     - no name that matches nothing, and sign-off's worst setup and hold slack within 0.8 ps in every mode at every corner (tolerance 5 ps)
+     - no name that matches nothing, and sign-off's worst setup and hold slack within 2.5 ps in every mode at every corner (tolerance 5 ps)
    * - folder
      - ``scripts/check_portable.py``
-     - the fourteen views and two stamps, with no machine path
+     - the fourteen views, the spare map and two stamps, with no machine path
 
 The LEF's obstructions cover the die on the same layers as the signal pins and the tap pins, so the chip's router must accept pins inside an obstruction.
 
@@ -495,7 +471,7 @@ Each model is compared with the flat routed block at its corner, both timed in O
 The comparison takes the worst port of each interface for input setup and hold and for the output's latest and earliest arrival.
 A model may give at most 3 ps more slack than the flat block, since that would hide a miss at the chip, and at most 50 ps less.
 
-.. list-table:: Model less flat slack on the route-13 hand-off (ps)
+.. list-table:: Model less flat slack on the hand-off of signoff-16 (ps)
    :header-rows: 1
 
    * - Interface
@@ -505,46 +481,46 @@ A model may give at most 3 ps more slack than the flat block, since that would h
      - typical
    * - west
      - input setup, hold
-     - -1.8, +0.3
-     - -0.5, -0.2
-     - 0.0, -0.3
+     - +0.7, -0.3
+     - +0.1, -0.3
+     - +0.2, -0.6
    * - west
      - output latest, earliest
-     - -4.4, -1.3
-     - -1.5, -0.5
-     - -5.6, +0.4
+     - -6.8, +0.3
+     - -1.7, 0.0
+     - -3.0, +0.2
    * - east
      - input setup, hold
-     - +0.8, -0.2
-     - 0.0, -0.3
-     - -0.1, -0.3
+     - +0.3, -0.4
+     - -0.1, 0.0
+     - -0.1, -0.1
    * - east
      - output latest, earliest
-     - -1.5, -0.1
-     - -1.8, +0.1
-     - -2.7, -0.1
+     - -4.4, +0.1
+     - -1.8, -0.1
+     - -1.8, -0.2
    * - AHB-Lite
      - input setup, hold
-     - -0.1, -0.2
+     - -0.7, -0.5
+     - -0.9, 0.0
+     - -0.3, -0.2
+   * - AHB-Lite
+     - output latest, earliest
+     - -0.8, +0.4
      - -0.4, -0.1
-     - -0.6, -0.1
-   * - AHB-Lite
-     - output latest, earliest
-     - -2.2, +0.2
-     - -0.8, +0.2
-     - -1.1, -0.2
+     - -0.8, 0.0
    * - TAP
      - input setup, hold
-     - +0.4, +0.4
-     - -0.3, -0.1
-     - +0.5, -0.2
+     - -0.1, +0.2
+     - +0.2, -0.2
+     - +0.1, -0.1
    * - TAP
      - ``tdo`` latest, earliest
-     - +0.8, -1.1
-     - +1.0, -1.0
-     - +0.9, -0.9
+     - +0.2, -1.1
+     - +1.0, -0.9
+     - +0.7, -1.1
 
-Over every port the model is at most 1.4 ps more optimistic than the flat block, and at most 39 ps more pessimistic, on the hold of ``hready``, ``hsel`` and ``htrans[1]`` at slow.
+Over every port the model is at most 1.8 ps more optimistic than the flat block, on ``tr_data[269]`` at slow, and at most 8.6 ps more pessimistic, on the hold of ``hwdata[25]`` at slow.
 The models' clock-to-output arcs carry no derate, so the chip applies its own 5% derate to them, while the setup and hold arcs already hold the block's derates.
 ``haddr[1:0]`` and ``htrans[0]`` reach nothing inside and have no arc, and the resets have no arc, because their bounds do not follow the clock latency.
 
@@ -554,13 +530,14 @@ No model is written for shift and capture: the chip times scan from the netlist,
 Open items
 ----------
 
-1. Cell density by region at placement is 0.702, 0.716 and 0.711 in three lane thirds against the 0.70 bar (``make check-density`` on the route-13 placement).
-   It stands in ``signoff/pending`` under ``check-density``.
-   The routed layout meets timing, hold, the clock limits and sign-off with it, and the layouts that met the bar missed the skew limit through the match FIFO's clock subtrees (run record Cell density by region).
-2. Three mutants of sign-off's mutation check survive (13, 24 and 109), because no test at the ports under the interface's rules shows them (run record Surviving mutants).
-   The mutation check itself passes, with 28 of 30 and 19 of 20 caught.
+1. Cell density by region at placement is 0.729 and 0.712 in the lane 3 start-time and lane 1 address thirds of release 1.4, spares included, against the 0.70 bar (``make rel14-check-density``).
+   It stands in ``signoff/pending`` under ``rel14-check-density``, as the three regions of 1.0 over the bar stand under ``check-density``.
+   The routed layout meets timing, hold, the clock limits and sign-off with it (run record Cell density by region).
+2. Mutants of sign-off's mutation check survive because no test at the ports under the interface's rules shows them (run record Surviving mutants).
+   The mutation check itself passes («MUT»).
 3. The scan enable tree is not timed by the mode constraints.
-   The test procedure changes ``scan_en`` only with every clock stopped, and ``make check-scan-enable`` holds the tree's longest delay, 10.919 ns at slow, to 20 ns (Test logic, Shift and capture).
+   The test procedure changes ``scan_en`` only with every clock stopped, and ``make rel14-check-scan-enable`` holds the tree's longest delay, 8.800 ns at slow on the slow corner's parasitics, to 20 ns (Test logic, Shift and capture).
+4. Release 1.4 reads the IDCODE and ``ID`` of release 1.3, while its scan chains differ (Release 1.4).
 
 Release 1.1
 -----------
@@ -576,7 +553,7 @@ The ports, the pins and their order, the outline and the LEF abstract do not cha
 The views that follow from the gates and the layout are new: the Liberty timing models, the netlist, the SPEF, the SDC of each mode, the GDS and the scan definition.
 The SDC is written from the same constraints, on the 1.1 layout, and the scan chains keep their ports and gain the 40 trigger-only flops (Test logic, Scan chains), so the scan patterns are generated again from the 1.1 netlist.
 
-The figures in the other sections are those of release 1.0.
+The table gives the figures of releases 1.0 and 1.1.
 Those of the 1.1 layout (ECO run eco1-8, commit fa9684a) come from its whole sign-off signoff-eco1-2 and the project's own checks on it, run in the work tree.
 
 .. list-table::
@@ -634,3 +611,47 @@ Only the masks of Metal1 to Metal5 and Via1 to Via4, with their fill, are made a
 The ports, the pins and their order, the outline and the LEF abstract do not change, and the view check holds the LEF's pins equal to those of 1.0.
 ``make eco3-handoff`` builds the views of 1.3 into ``build/eco3/handoff``: the GDS, LEF, Liberty timing models, netlist, SPEF, SDC and the spare map, which gives the function of each used spare and the two freed cells.
 They and the scan definition of 1.3 replace those of 1.2, and a chip timed with the 1.2 models is timed again with those of 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the merge, and the block is laid out again from its RTL.
+For software, a lane disabled in traffic no longer lets a later record of another lane be written before its own earlier ones, and records whose times stand more than 2^31 ticks apart, which source rule 3 rules out, are written at the latest once the lanes are disabled (Interface, Merge and record output).
+Every register, ``ID`` (version 0x03) and IDCODE (``0x20BC2001``) read as in release 1.3.
+
+The flow of release 1.0 lays out the patched RTL of 1.4 inside the outline frozen with the RTL, and the spare cells of release 1.2 are added to its final layout as in 1.2 (Physical design, Release 1.4 as made).
+The outline, the ports, the pins and their order, the RAM places and the supply grid and taps are those of 1.0, so the block takes the same place and connections in the chip.
+The floorplan check and the sign-off hold the pins to the pin order committed with 1.0.
+Every mask is made again, since every cell may have moved.
+``make rel14-handoff`` builds the views of 1.4 into ``build/rel14/handoff``: the GDS, LEF, Liberty timing models, netlist, SPEF, SDC of each mode and the spare map.
+They replace all views of 1.3, and a chip timed with the 1.3 models is timed again with those of 1.4.
+The scan chains are stitched anew (``doc/scan_chains_1.4.def``), so the scan patterns are generated again from the 1.4 netlist.
+Because IDCODE is that of 1.3, the test program cannot tell 1.4 from 1.3 at the TAP and takes the release from the chip's own records (Test logic, Scan chains).
+
+The block's own figures in the sections above are those of 1.4.
+The tree of 1.4 is shorter than that of releases 1.0 to 1.3, so the chip balances ``clk_core`` again against the arrival table (Clock insertion).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (eco3-7)
+     - Release 1.4 (signoff-16)
+   * - setup and hold, worst of every mode and corner
+     - +0.133 ns, +0.025 ns
+     - +0.267 ns, +0.029 ns
+   * - mean ``clk_core`` arrival at the port registers, slow
+     - 2.576 ns in release 1.0 and 2.569 ns in 1.1 (not read for 1.3)
+     - 2.052 ns
+   * - ``clk_core`` insertion at slow
+     - 2.754 ns, read on nominal parasitics
+     - 2.252 ns, read on the slow corner's
+   * - power, full-rate workload, typical
+     - 138.3 mW
+     - 138.7 mW
+   * - scan chains
+     - 2,121 to 2,130 flops
+     - 2,126 to 2,127 flops
+   * - scan-enable tree at slow
+     - 11.021 ns, read on nominal parasitics
+     - 8.800 ns, read on the slow corner's

@@ -1022,3 +1022,59 @@ Only Metal2 to Metal5 and Via1 to Via4 differ from 1.2's GDS; Metal1 and every b
 No repair was needed. Global routing foresaw one antenna fault, which detailed routing cured with its own layer changes, so the repair with metal bridges alone found nothing left, and no new path missed hold, so no spare delay cell is used.
 The STATUS decode's logic net is left as it was, and the clear reads its inverter copy: a branch on the ``sg13g2_nand4_1`` itself doubled its slew and took 0.75 ns from the STATUS reads (eco3-6).
 After the change 115 of the 146 clusters still reach a free-running leaf with room under 150 ps; leaf 931 is full, and the lane 2 attribute clusters now name leaf 984.
+
+Release 1.4 as made
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is laid out afresh from its patched RTL by the flow of release 1.0, and the spares of release 1.2 are then added to its final layout by 1.2's scripts (run record Release 1.4).
+The floorplan script of 1.4 (``eco/floorplan_1.4.tcl``) differs from the flow's only in the outline: it keeps the core of 3,953.76 x 1,976.94 um frozen with the RTL, where the flow would size it again from the larger cell area and give a die 7.7 um wider with another pin order.
+Synthesis gives 106,720 cells, 34,079 of them registers, and the outline holds them at 62.3% utilization against 62% for release 1.0.
+The RAM places, pins, keep-outs, grid, tree settings and repairs are those of 1.0, and so are the stages' scripts.
+Figures are from layout rel14-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+   * - setup and hold after routing, extracted, every mode at slow and fast
+     - +0.482 ns (func and bist, slow), hold +0.045 ns (fast)
+   * - setup and hold at sign-off (signoff-16)
+     - +0.267 ns (func, slow), hold +0.029 ns (fast)
+   * - router markers, antenna faults
+     - 0, 0
+   * - hold cells
+     - 1.41% of the cell area (5,523 cells)
+   * - spares
+     - 138 clusters, 2,622 cells, 1.22% of the cell area, reach 235.38 um
+   * - scan chains
+     - 16 chains of 2,126 to 2,127 flops, ratio 1.0005, 276 spare flops off the chains
+   * - cell density at placement, spares included
+     - 0.729 in the lane 3 start-time third and 0.712 in the lane 1 address third, against 0.70 (open)
+
+The clock check reads the extraction scaled to each corner, as the sign-off and the hand-off views do.
+Every mode gives the same figures.
+
+.. list-table:: Core tree of release 1.4 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - RAM pins ahead of their capture flops
+     - Scan-enable settling
+   * - slow
+     - 2.252
+     - 0.284
+     - 0.333 to 0.541, 60 of 72 in the aim
+     - 8.800
+   * - typical
+     - 1.468
+     - 0.217
+     - 0.150 to 0.323
+     - 5.703
+   * - fast
+     - 1.036
+     - 0.204
+     - 0.063 to 0.219
+     - 3.887

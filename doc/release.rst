@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the merge (Interface, Merge and record output).
+A lane disabled in traffic keeps its watermark in force until it holds no record, so its records are written in time order with those of the other lanes, and the merge ranks its candidates in an order that is total for any times, so records whose times stand more than 2^31 ticks apart are written at the latest once the lanes are disabled.
+The clock and scan-enable checks read each corner's parasitics, scaled as the sign-off and the hand-off views scale them.
+``eco/rtl_1.4.patch``, ``eco/tb_1.4.patch`` and ``eco/model_1.4.patch`` change a copy of 1.3's patched sources.
+The block is laid out afresh from that copy by the flow of release 1.0 inside the frozen outline, and the spare cells of release 1.2 are added to its final layout by 1.2's scripts (Physical design, Release 1.4 as made; run record Release 1.4).
+Its registers, ``ID`` (0x03) and IDCODE (``0x20BC2001``) read as in 1.3.
+The release run signoff-16 (``make signoff`` on a clean checkout of commit 03227d2 beside the locked limits, ``HOME`` set to an empty folder, 113 minutes) rebuilt the layout byte for byte as rel14-2 of the work tree and gave SIGNOFF PASS with 31 checks, the lock compared, the frozen table of the spare stage kept and its goals met, and every project step of 1.4 passed but the listed density check.
+Cell density at placement stays open, as in every release before it, so by the project's rule 1.4 is not signed off in full.
+
+The ECO and metal-only scripts that made releases 1.1 to 1.3 on 1.0's layout (``eco/layout.tcl``, ``eco/metal_plan.py``, ``eco/metal.tcl``, ``eco/mask_layers.py`` and the rules of ``eco/eco.mk`` and ``eco/eco3.mk``) are not needed by the 1.4 layout.
+They stay in the tree, outside ``make``, ``make ci`` and the default ``make signoff``, and run as they did at commit b1da44a.
+
+Hand-off views of 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+``make rel14-handoff`` builds the views of 1.4 into ``build/rel14/handoff``: GDS, LEF, Liberty models of each corner, netlist, SPEF of each corner, SDC of each mode, and the spare map.
+They replace every view of 1.3, and every mask is made again (Integration notes, Release 1.4).
+The outline, pins and pin order are those of 1.0, held to the committed pin order by the floorplan check and the sign-off.
+The scan definition is ``doc/scan_chains_1.4.def``, with chains stitched anew.
+
+Closed in 1.4
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (signoff-16 and the project's steps in it)
+   * - disabled lanes written in time order (``test=disable``, ``test=merge``)
+     - pass on 1.4; 48 disables, each one cycle later into the stream; fails on 1.3 at the first
+   * - records around the time circle written once the lanes are disabled (``test=circle``)
+     - pass on 1.4, three spreads of lane times; fails on 1.3 with no record out
+   * - clock insertion, skew and RAM clock advance on each corner's parasitics
+     - 2.252 ns, 0.284 ns and 0.333 to 0.541 ns at slow; 1.036 ns, 0.204 ns and 0.063 to 0.219 ns at fast; every mode the same
+   * - scan-enable settling on each corner's parasitics
+     - 8.800 ns at slow, slew 1.807 ns of 2.507
+   * - sign-off (``signoff/tabouret_bcr_rel14.toml``)
+     - SIGNOFF PASS, 31 checks; frozen table of the spare stage kept (ports, pins, pin order, outline, placement, clock tree, logic) with 2,622 cells added and 1,149 nets rerouted
+   * - setup and hold, every mode at slow, typical and fast
+     - +0.267 ns (func at slow), hold +0.029 ns (fast)
+   * - port registers, clock pin slew, signal slew, capacitance and fanout
+     - 0.110 ns of 0.5, 92.3 ps of 150, every pin within its limits
+   * - routing, DRC, LVS, antennas, TopMetal2
+     - no open, short or rule violation, 590 rules clean, LVS of 800,631 instances clean, no antenna fault, no TopMetal2 shape
+   * - IR drop, current density, power
+     - 0.53% (VSS), busiest segment 57% of its DC limit at 1.25 times, 138.7 mW at the workload
+   * - hold cells, scan chains, spares, clock room
+     - 1.41%; 16 chains of 2,126 to 2,127 flops, ratio 1.0005; 138 clusters, reach 235.38 um; every cluster has a free-running leaf with room under 150 ps
+   * - hand-off views read back, gate-level TAP, self-test, scan and status benches, equivalence with 1.4's patched RTL
+     - pass, the cut chain found, equal
+   * - bench, coverage and mutants on the patched RTL
+     - 12 runs pass, 100% of lines and branches, 28 of 30 and 19 of 20
+
+Open in 1.4
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - cell density by region at placement (``rel14-check-density`` in the pending list)
+     - 0.729 in the lane 3 start-time third and 0.712 in the lane 1 address third with the spares, 0.721 and 0.707 without
+     - The flow of 1.0 placed as it did for 1.0, whose placement also left three regions over the bar.
+   * - the test program tells 1.4 from 1.3
+     - IDCODE ``0x20BC2001`` and ``ID`` 0x03 in both, with different chains
+     - 1.4 changes no function but the merge, so the version codes stay (Design review, F3).
+   * - surviving mutants 13, 24 and 106
+     - 28 of 30 and 19 of 20 caught
+     - 13 and 106 drop the self-test hold from a lane's watermark update, which no test at the ports shows, since the next enable clears the watermark; 24 as in 1.0 (run record Surviving mutants)
+   * - spare clusters
+     - 138 of the 146 that 1.2 placed on 1.1's layout
+     - ``eco/spare_sites.py`` finds fewer places with room in the flow's layout of 1.4; the provision check passes on reach and mix
+
 Release 1.3
 -----------
 
