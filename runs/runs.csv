@@ -68,3 +68,4 @@ rel14-2,2026-12-27,6de8e95,detailed route and spares (release 1.4),0.482,0,0.045
 signoff-rel14-1,2026-12-27,9e34f21,sign-off of 1.4 in the work tree (whole at 4 jobs),,,,,,3358632,killed by the machine's memory after 12 min (48327 MB with the equivalence step and five clock checks beside it); 9 checks had passed (rebuilt lock design size structure bench antenna equiv coverage); not counted
 signoff-rel14-2,2026-12-27,8f6436b,sign-off of 1.4 in the work tree (whole at 5 jobs),,,,,,3358632,stopped after 2 min to start the release run; not counted
 signoff-16,2026-12-27,03227d2,make signoff from a clean checkout beside the locked limits (1.4 in full),0.2667,,0.0291,0,0,3358632,HOME set to an empty folder; 1.4 DEF equal to rel14-2; SIGNOFF PASS (31 passed; lock compared; frozen spare stage kept; goals met); every own step passed but rel14-check-density (open); 113 min; peak 44515 MB
+ci-rel14-1,2026-12-27,9008118,.ci/run (make ci) on a clean clone with an empty HOME,0.482,0,0.045,0,0,,every step passed in 32 min: model tests and cases; bench with mutants (28 of 30 and 19 of 20) and coverage on the 1.4 copy; the 1.4 flow through routing and its spares within the bars; early run; equivalence of the routed netlist; the lock check not applicable outside the lock's folder
