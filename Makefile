@@ -137,29 +137,30 @@ include tests/gate/gate.mk
 include model/model.mk
 include eco/eco.mk
 include eco/release_1.4.mk
+include eco/release_1.5.mk
 
-# continuous integration of the newest release, 1.4: model tests, the bench with mutants and coverage, the flow
+# continuous integration of the newest release, 1.5: model tests, the bench with mutants and coverage, the flow
 # through detailed routing with its bars and the spares added, the constraints on the placed layout, and equivalence
-# of the routed netlist with the RTL. The targets of releases 1.0 to 1.3 below stay out of make and make ci.
+# of the routed netlist with the RTL. The targets of releases 1.0 to 1.4 stay out of make and make ci.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
 
 .PHONY: all ci ci-model ci-cases ci-bench ci-benches ci-eco1 ci-flow ci-eco1-layout ci-eco2-layout ci-early ci-equiv \
     signoff
-all: rel14-handoff
+all: rel15-handoff
 
 # The bench runs beside the flow, each on half the machine.
 ci: ci-model ci-cases
-	$(MAKE) -O -j 2 ci-rel14-bench ci-rel14-flow
-	$(MAKE) ci-rel14-early ci-rel14-equiv
+	$(MAKE) -O -j 2 ci-rel15-bench ci-rel15-flow
+	$(MAKE) ci-rel15-early ci-rel15-equiv
 	@echo "ci: every step passed"
 
-ci-model: rel14-sources
-	$(PYTHON) -m pytest -q $(REL14_SRC)/tests/test_model.py
+ci-model: rel15-sources
+	$(PYTHON) -m pytest -q $(REL15_SRC)/tests/test_model.py
 
 # the own checks on their small bad and good cases
-ci-cases: check-cases-scripts check-cases-views check-cases-release-digests
+ci-cases: check-cases-scripts check-cases-views check-cases-release-digests check-cases-rank
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci
@@ -203,8 +204,8 @@ ci-equiv: route
 # Every step runs to its end and leaves its log and exit code in SIGNOFF_STEP_DIR. An own check whose step name
 # stands as a key in signoff/pending is reported as open; any other miss fails the target, which names every step
 # that failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
-RELEASES := 1.0 1.1 1.2 1.3 1.4
-SIGNOFF_RELEASES ?= 1.4
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
+SIGNOFF_RELEASES ?= 1.5
 SIGNOFF_REBUILT ?=
 SIGNOFF_PENDING := signoff/pending
 SIGNOFF_FLAGS ?=
@@ -242,12 +243,15 @@ SIGNOFF_OWN_ECO3 := $(addprefix $(ECO3)-,check-power-runs $(filter-out $(SIGNOFF
     check-density gate equiv check-layers $(SIGNOFF_AFTER))
 SIGNOFF_OWN_REL14 := $(addprefix $(REL14)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(REL14_CHECKS)) \
     check-density gate equiv $(SIGNOFF_AFTER))
+SIGNOFF_OWN_REL15 := $(addprefix $(REL15)-,check-power-runs $(filter-out $(SIGNOFF_AFTER),$(REL15_CHECKS)) \
+    check-density check-rank gate equiv $(SIGNOFF_AFTER))
 
 SIGNOFF_STEPS_1.0 := sign-off $(SIGNOFF_OWN)
 SIGNOFF_STEPS_1.1 := $(ECO1)-sign-off $(SIGNOFF_OWN_ECO1)
 SIGNOFF_STEPS_1.2 := $(ECO2)-sign-off $(SIGNOFF_OWN_ECO2)
 SIGNOFF_STEPS_1.3 := $(ECO3)-sign-off $(SIGNOFF_OWN_ECO3)
 SIGNOFF_STEPS_1.4 := $(REL14)-sign-off $(SIGNOFF_OWN_REL14)
+SIGNOFF_STEPS_1.5 := $(REL15)-sign-off $(SIGNOFF_OWN_REL15)
 SIGNOFF_STEPS := $(foreach release,$(RELEASES),\
     $(if $(filter $(release),$(SIGNOFF_RELEASES)),$(SIGNOFF_STEPS_$(release)),\
     $(if $(filter $(release),$(SIGNOFF_REBUILT)),rebuilt-$(release))))
@@ -260,6 +264,7 @@ $(call chain_steps,$(SIGNOFF_OWN_ECO1))
 $(call chain_steps,$(SIGNOFF_OWN_ECO2))
 $(call chain_steps,$(SIGNOFF_OWN_ECO3))
 $(call chain_steps,$(SIGNOFF_OWN_REL14))
+$(call chain_steps,$(SIGNOFF_OWN_REL15))
 
 # release 1.0. The scan definition is built by a make of its own with the routed netlist named, since NETLIST is
 # exported and a step's make would otherwise take the synthesis netlist's folder; the gate benches read it too, so
@@ -312,6 +317,14 @@ $(addprefix step-$(REL14)-,$(REL14_CHECKS) check-power-runs check-density gate e
 step-$(REL14)-gate: rel14-scan-def
 step-$(REL14)-check-power step-$(REL14)-check-views: step-$(REL14)-sign-off
 step-$(REL14)-check-views: rel14-handoff
+
+# release 1.5
+step-$(REL15)-sign-off: STEP = $(SIGNOFF) run $(REL15_CONFIG) -j $(SIGNOFF_STEP_JOBS) $(SIGNOFF_FLAGS)
+step-$(REL15)-sign-off: rel15-final rel15-scan-def
+$(addprefix step-$(REL15)-,$(REL15_CHECKS) check-power-runs check-density gate equiv): rel15-final
+step-$(REL15)-gate: rel15-scan-def
+step-$(REL15)-check-power step-$(REL15)-check-views: step-$(REL15)-sign-off
+step-$(REL15)-check-views: rel15-handoff
 
 # digests of the released layouts
 RELEASE_DIGESTS := signoff/release_digests.tsv
