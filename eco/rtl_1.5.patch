@@ -19,7 +19,7 @@ diff -ru a/rtl/bcr_merge.sv b/rtl/bcr_merge.sv
    logic [3:0]             behind;
    logic [3:0][3:0]        first_of_pair;
    logic [3:0][3:0]        watermark_passed;
-@@ -114,30 +114,38 @@
+@@ -114,30 +114,37 @@
      end
    end
  
@@ -37,8 +37,7 @@ diff -ru a/rtl/bcr_merge.sv b/rtl/bcr_merge.sv
 +  // time order
 +  // Candidates are ranked by how far their times lie after the point 2^31 ticks before the time of the reference, the
 +  // candidate of the lowest lane that holds one. The rank is total for any times, and equals the sign of their 32-bit
-+  // difference whenever all candidates lie within less than 2^31 ticks of each other, since the reference is one of
-+  // them.
++  // difference whenever all candidates lie within 2^31 ticks after one of them, since the reference is one of them.
 +  // sooner[i][j] says that lane i's candidate is earlier than lane j's by the sign of their difference, for i > j.
 +  // first_of_pair[j][i] says that lane j's candidate goes ahead of lane i's, ties going to the lower lane.
 +  // watermark_passed[j][i] says that lane i's watermark has passed lane j's candidate.
@@ -76,7 +75,7 @@ diff -ru a/rtl/bcr_merge.sv b/rtl/bcr_merge.sv
      end
    end
  
-@@ -150,7 +158,7 @@
+@@ -150,7 +157,7 @@
            if (behind[i] != behind[j]) begin
              first_of_pair[j][i] = behind[j];
            end else begin
