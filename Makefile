@@ -102,10 +102,10 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 	$(PLACE_AND_ROUTE) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -n 30 $(ROUTE_DIR)/route.log; rm -f $@; false)
 
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/$(TOP).odb
-	@$(STAMP) $@ $(ROUTE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/eco.tcl
+	@$(STAMP) $@ $(ROUTE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/eco.tcl scripts/spef_scale.py
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
-	$(PLACE_AND_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/eco.log; rm -f $@; false)
+	PYTHON=$(PYTHON) $(PLACE_AND_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/eco.log; rm -f $@; false)
 
 $(FINAL_DIR)/inputs.sha: FORCE | $(FINAL_INPUT)
 	@$(STAMP) $@ $(dir $(FINAL_INPUT))inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/finish.tcl \

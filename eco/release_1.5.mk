@@ -26,11 +26,12 @@ $(REL15_DIR)/design.json: $(REL15_DIR)/sources.sha
 	$(PYTHON) eco/design.py $(REL15_SRC)/design.json $(REL15_SRC) > $@
 
 # The flow of release 1.0 runs on the patched RTL in a build folder of its own, from synthesis to the final layout,
-# inside the frozen outline.
+# inside the frozen outline, with the ECO stage on the routed database, which repairs slew and setup on the slow
+# corner's parasitics.
 REL15_RTL = $(addprefix $(REL15_SRC)/,$(RTL_FILES))
 REL15_FLOW_DIR := $(REL15_DIR)/flow
 REL15_FLOW = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD_DIR=$(REL15_FLOW_DIR) RTL_FILES="$(REL15_RTL)" \
-    NETLIST=$(REL15_FLOW_DIR)/synth/$(TOP).v FLOORPLAN_SCRIPT=eco/floorplan_1.4.tcl
+    NETLIST=$(REL15_FLOW_DIR)/synth/$(TOP).v FLOORPLAN_SCRIPT=eco/floorplan_1.4.tcl ECO=1
 
 .PHONY: rel15-synth rel15-place rel15-route rel15-flow
 rel15-synth: rel15-sources
@@ -160,9 +161,9 @@ rel15-picture: rel15-final
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(REL15_FINAL_DIR)/picture.log 2>&1
 
 # Release 1.5 in CI: the model tests, the proof of the merge's rank, and the bench with mutants and coverage on the
-# patched copy, the flow through detailed routing with its bars, the spares on the flow's final layout with the same
-# bars and the provision's, the constraints on the placed layout, and equivalence of the routed netlist with the
-# patched RTL.
+# patched copy, the flow through detailed routing with its bars, the ECO stage and the spares on the flow's final
+# layout with the same bars and the provision's, the constraints on the placed layout, and equivalence of the routed
+# netlist with the patched RTL.
 .PHONY: ci-rel15-bench ci-rel15-flow ci-rel15-early ci-rel15-equiv
 ci-rel15-bench: rel15-sources
 	$(PYTHON) -m pytest -q $(REL15_SRC)/tests/test_model.py
@@ -174,6 +175,7 @@ ci-rel15-flow: rel15-route
 	$(PYTHON) scripts/check_route.py $(REL15_FLOW_DIR)/route
 	$(PYTHON) scripts/check_floorplan.py $(REL15_FLOW_DIR)/route --final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) rel15-layout
+	$(PYTHON) scripts/check_route.py $(REL15_FLOW_DIR)/eco --log eco.log
 	$(PYTHON) scripts/check_route.py $(REL15_FINAL_DIR) --log layout.log
 	$(PYTHON) scripts/check_spares.py $(REL15_FINAL_DIR)/$(TOP).def --marks $(REL15_FINAL_DIR)/do_not_touch.txt
 
