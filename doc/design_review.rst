@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 Each row is a fault that the plan's review showed with a failing case, and the plan and the specification were changed as the fix column says.
 Rows R1 to R12 come from the first pass and S1 to S5 from a second pass over the changed plan, rows E1 to E11 from the review of release 1.1, and rows P1 to P8 from the review of release 1.2's spare cells.
 Rows M1 to M10 give the risks of release 1.3's metal-only change, each with the check that covers it.
-Rows F1 to F3 give the two merge faults that release 1.4 mends and a hazard of its fresh layout, each with the run that covers it.
+Rows F1 to F3 give the two merge faults that release 1.4 mends and a hazard of its fresh layout, and F4 the merge fault that release 1.5 mends, each with the run that covers it.
 A run named in the last column is a testbench run (``test=NAME``) or a flow run.
 
 .. list-table::
@@ -313,10 +313,15 @@ The connections are planned on 1.2's netlist by ``eco/metal_plan.py``, which fin
    * - F2
      - Three lanes around the time circle. Lanes at 0, 0x55555555 and 0xAAAAAAAA, which break source rule 3, each store one record. Compared pairwise by the sign of their difference, each record lost to another, so none was written, ``STATUS.drained`` stayed 0 and no enable was taken, even once the lanes were disabled.
      - high
-     - The candidates are ranked by how far their times lie after the point 2^31 ticks before the last record taken, which is total and equals the sign comparison while rule 3 holds.
-     - ``test=circle`` (three spreads of lane times), which expects every record out once the lanes are disabled, ``STATUS.drained`` and the next enable
+     - The candidates are ranked by how far their times lie after the point 2^31 ticks before the time of the lowest lane's candidate, which is total and equals the sign comparison whenever the candidates lie within 2^31 ticks after one of them (release 1.5, F4).
+     - ``test=circle`` (three spreads of lane times), which expects every record out once the lanes are disabled, ``STATUS.drained`` and the next enable, and the rank proof of ``make rel15-check-rank``
    * - F3
-     - Test program. Release 1.4 is laid out afresh, so its chains differ from those of 1.3, while ``ID`` and IDCODE read as in 1.3. A tester that reaches the block through the TAP alone cannot tell the two apart, as in M10.
+     - Test program. Releases 1.4 and 1.5 are laid out afresh, so their chains differ from each other's and from those of 1.3, while ``ID`` and IDCODE read as in 1.3. A tester that reaches the block through the TAP alone cannot tell the three apart, as in M10.
      - medium
-     - None in 1.4, which changes no function but the merge. Test logic gives the scan definition of each release, and the test program takes 1.3 or 1.4 from the chip's own records.
+     - None in 1.4 or 1.5, which change no function but the merge. Test logic gives the scan definition of each release, and the test program takes 1.3, 1.4 or 1.5 from the chip's own records.
      - Test logic, Scan chains (open)
+   * - F4
+     - Merge rank after a long gap. With lanes 0 and 1 matching every cycle record and no record stored for 2^31 ticks after the session start, lane 1 stores a record of time 0x7FFFFFFF and lane 0 one of 0x80000001 at the same edge. The rank of 1.4 counted from the point 2^31 ticks before the last record taken, which moves only on a take, so lane 0's record was written first. The same held for any pair standing around W + 2^31 after a record of time W.
+     - high
+     - The reference of the rank is the time of the lowest lane's candidate, so the point 2^31 ticks before it never falls between candidates that lie within 2^31 ticks after one of them.
+     - ``test=gap`` (the pair after the session start and pairs around W + 2^31 after records of time W), checked in time order, and the rank proof of ``make rel15-check-rank`` (total, and the sign order inside 2^31 ticks), which finds a counterexample on the merge of 1.4

@@ -251,8 +251,9 @@ It counts while the lane is enabled and, once the lane is disabled, until the la
 The oldest match FIFO head, of lane j and time T, is written when every other lane i whose watermark counts has a watermark later than T, or equal to T with i greater than j.
 A disabled lane's pipeline and match FIFO drain normally, and its records are written in time order with those of the other lanes.
 
-When the heads' times span more than 2^31 ticks, which source rule 3 rules out, the sign comparison is no order.
-The heads are then ranked by how far their times lie after the point 2^31 ticks before the last record written, so that one of them is always written.
+The heads are ranked by how far their times lie after the point 2^31 ticks before the time of the head of the lowest-numbered lane that has one.
+This rank is the sign comparison whenever the heads' times lie within 2^31 ticks after one of them, as they do when they lie within 2^30 ticks of each other, however long ago the last record was written.
+When the heads' times span more than 2^31 ticks, which source rule 3 rules out, the sign comparison is no order, and the rank still writes one of them.
 
 The record buffer drains on the east edge as three 64-bit beats a record: bits 63:0, then 127:64, then 191:128 with ``rec_last``.
 A beat moves when ``rec_valid`` and ``rec_ready`` are both high at a rising edge.

@@ -131,8 +131,10 @@ Its first stage makes the six pairwise time compares and the twelve watermark co
 It writes at most one record a cycle, from one lane or several.
 A lane's watermark stays in force after its enable falls until the lane holds no record, which the merge reads as the enable, two delayed copies of it and the lane's ``idle``.
 The delayed copies cover a record transferred in the cycle in which the enable falls, which ``idle`` shows two cycles later.
-A register keeps the time of the last record taken, and each candidate's time is compared with it as well as with the others, so that the candidates are ranked by their distance from the point 2^31 ticks before it.
-The rank equals the sign comparison while the candidates lie within 2^31 ticks at or after that time, and is total otherwise.
+The candidates are ranked by their distance from the point 2^31 ticks before the time of the reference, the candidate of the lowest lane that holds one.
+Each candidate's place on either side of the reference is read from the pairwise compares, so the rank needs no compare of its own.
+The rank is total for any times and equals the sign comparison whenever the candidates lie within 2^31 ticks after one of them, which holds for candidates within 2^30 ticks of each other.
+A one-step proof over every state of the merge shows both (``make rel15-check-rank``).
 
 The record buffer reads a record at the earliest two edges after its write, and keeps three credits for the capture flops, a staging register and the output register.
 ``STATUS`` counts a record in the buffer level from the merge output until its last beat leaves the east edge.
