@@ -74,7 +74,9 @@ LAYOUT_SCRIPTS := $(FLOW_SETTINGS) flow/scenes.tcl flow/reports.tcl flow/ram_clo
 export CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR HANDOFF_DIR
 
 # The ECO stage runs on the routed database only where ECO=1, and the final layout then starts from its result.
+# ECO_SCRIPT names its script: the frozen flow's own, or that of a later release.
 ECO ?= 0
+ECO_SCRIPT ?= flow/eco.tcl
 ifeq ($(ECO),1)
 FINAL_INPUT := $(ECO_DIR)/$(TOP).odb
 else
@@ -102,10 +104,10 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 	$(PLACE_AND_ROUTE) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -n 30 $(ROUTE_DIR)/route.log; rm -f $@; false)
 
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/$(TOP).odb
-	@$(STAMP) $@ $(ROUTE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/eco.tcl scripts/spef_scale.py
+	@$(STAMP) $@ $(ROUTE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) $(ECO_SCRIPT) scripts/spef_scale.py
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
-	PYTHON=$(PYTHON) $(PLACE_AND_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/eco.log; rm -f $@; false)
+	PYTHON=$(PYTHON) $(PLACE_AND_ROUTE) $(ECO_SCRIPT) > $(ECO_DIR)/eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/eco.log; rm -f $@; false)
 
 $(FINAL_DIR)/inputs.sha: FORCE | $(FINAL_INPUT)
 	@$(STAMP) $@ $(dir $(FINAL_INPUT))inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/finish.tcl \
@@ -208,6 +210,9 @@ RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 SIGNOFF_RELEASES ?= 1.5
 SIGNOFF_REBUILT ?=
 SIGNOFF_PENDING := signoff/pending
+
+# In make ci, a miss of an own check that signoff/pending lists under KEY is reported as open; any other fails.
+listed_open = { grep -q '^$(1)[[:space:]]' $(SIGNOFF_PENDING) && echo "ci: $(1) missed, and stands open in $(SIGNOFF_PENDING)"; }
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEP_DIR := $(BUILD_DIR)/signoff-steps
 

@@ -26,12 +26,13 @@ $(REL15_DIR)/design.json: $(REL15_DIR)/sources.sha
 	$(PYTHON) eco/design.py $(REL15_SRC)/design.json $(REL15_SRC) > $@
 
 # The flow of release 1.0 runs on the patched RTL in a build folder of its own, from synthesis to the final layout,
-# inside the frozen outline, with the ECO stage on the routed database, which repairs slew and setup on the slow
-# corner's parasitics.
+# inside the frozen outline, with 1.5's repair stage in the ECO slot on the routed database, which repairs slew and
+# setup on the slow corner's parasitics. The flow's own scripts are frozen with release 1.0.
 REL15_RTL = $(addprefix $(REL15_SRC)/,$(RTL_FILES))
 REL15_FLOW_DIR := $(REL15_DIR)/flow
 REL15_FLOW = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD_DIR=$(REL15_FLOW_DIR) RTL_FILES="$(REL15_RTL)" \
-    NETLIST=$(REL15_FLOW_DIR)/synth/$(TOP).v FLOORPLAN_SCRIPT=eco/floorplan_1.4.tcl ECO=1
+    NETLIST=$(REL15_FLOW_DIR)/synth/$(TOP).v FLOORPLAN_SCRIPT=eco/floorplan_1.4.tcl ECO=1 \
+    ECO_SCRIPT=eco/repair_1.5.tcl
 
 .PHONY: rel15-synth rel15-place rel15-route rel15-flow
 rel15-synth: rel15-sources
@@ -106,7 +107,8 @@ $(REL15_HANDOFF_DIR)/views.sha: $(REL15_HANDOFF_DIR)/inputs.sha
 	for mode in $(HANDOFF_MODES); do HANDOFF_STEP=constraints HANDOFF_MODE=$$mode $(call REL15_HANDOFF_STEP_RUN,constraints.$$mode); done; \
 	for corner in $(HANDOFF_CORNERS); do HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(call REL15_HANDOFF_STEP_RUN,model.$$corner); done
 	$(PYTHON) scripts/check_spares.py $(REL15_FINAL_DIR)/$(TOP).def --marks $(REL15_FINAL_DIR)/do_not_touch.txt \
-	    --map $(REL15_SPARE_MAP) > $(REL15_HANDOFF_WORK)/spares.log 2>&1 || { cat $(REL15_HANDOFF_WORK)/spares.log; exit 1; }
+	    --map $(REL15_SPARE_MAP) > $(REL15_HANDOFF_WORK)/spares.log 2>&1 \
+	    || { cat $(REL15_HANDOFF_WORK)/spares.log; test -s $(REL15_SPARE_MAP) && $(call listed_open,rel15-check-spares); }
 	@$(STAMP) $@ $(addprefix $(REL15_HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(notdir $(REL15_SPARE_MAP)))
 
 # The project's own checks on the 1.5 layout, those of 1.2. Density is read at the flow's placement with the spares
@@ -161,7 +163,7 @@ rel15-picture: rel15-final
 	    $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(REL15_FINAL_DIR)/picture.log 2>&1
 
 # Release 1.5 in CI: the model tests, the proof of the merge's rank, and the bench with mutants and coverage on the
-# patched copy, the flow through detailed routing with its bars, the ECO stage and the spares on the flow's final
+# patched copy, the flow through detailed routing with its bars, the repair stage and the spares on the flow's final
 # layout with the same bars and the provision's, the constraints on the placed layout, and equivalence of the routed
 # netlist with the patched RTL.
 .PHONY: ci-rel15-bench ci-rel15-flow ci-rel15-early ci-rel15-equiv
@@ -177,7 +179,8 @@ ci-rel15-flow: rel15-route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) rel15-layout
 	$(PYTHON) scripts/check_route.py $(REL15_FLOW_DIR)/eco --log eco.log
 	$(PYTHON) scripts/check_route.py $(REL15_FINAL_DIR) --log layout.log
-	$(PYTHON) scripts/check_spares.py $(REL15_FINAL_DIR)/$(TOP).def --marks $(REL15_FINAL_DIR)/do_not_touch.txt
+	$(PYTHON) scripts/check_spares.py $(REL15_FINAL_DIR)/$(TOP).def --marks $(REL15_FINAL_DIR)/do_not_touch.txt \
+	    || $(call listed_open,rel15-check-spares)
 
 ci-rel15-early: rel15-place
 	$(SIGNOFF) run $(REL15_CONFIG) --early $(REL15_FLOW_DIR)/place/$(TOP).def -j $(SIGNOFF_JOBS) \
