@@ -7,8 +7,8 @@ Its outline was fixed at RTL freeze at 3,973.92 x 2,044.98 um (8.127 mm2).
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid, and leaves TopMetal2 to the chip.
 The ports and registers are specified in the interface document, and the floorplan, clocking and grid in the physical design document.
 
-The figures below are those of release 1.4, from its release run signoff-16 (``make signoff`` on a clean checkout of commit 03227d2), whose whole sign-off passed, and from the project's steps in that run, unless a section names another run.
-Releases 1.1 to 1.3 were changes made on the layout of release 1.0, and 1.4 is laid out afresh; what each changes for the chip is given in a section of its own.
+The figures below are those of release 1.5, from its release run signoff-17 (``make signoff`` on a clean checkout of commit 9bc7e16), whose sign-off failed on the clock pin slew and on a changed locked file, and from the project's steps in that run, unless a section names another run (Open items).
+Releases 1.1 to 1.3 were changes made on the layout of release 1.0, and 1.4 and 1.5 are each laid out afresh; what each changes for the chip is given in a section of its own.
 
 Clocks
 ------
@@ -40,12 +40,13 @@ The block is timed with each clock pin driven as by sg13g2_buf_8, every other in
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The table gives the arrival of ``clk_core`` at the register clock pins and at the 72 RAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the 18 RAMs), counted from the ``clk_core`` pin, on the layout of release 1.4.
-It comes from the clock check (``make rel14-check-clocks``), which reads the block's extraction scaled to each corner as the sign-off and the hand-off views do (1.12 at slow, 0.88 at fast), and takes each arrival midway between its early and late value.
+The table gives the arrival of ``clk_core`` at the register clock pins and at the 72 RAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the 18 RAMs), counted from the ``clk_core`` pin, on the layout of release 1.5.
+It comes from the clock check (``make rel15-check-clocks``), which reads the block's extraction scaled to each corner as the sign-off and the hand-off views do (1.12 at slow, 0.88 at fast), and takes each arrival midway between its early and late value.
 The check's table gives each of these columns.
-In shift and capture the registers include the 112 fabric registers and lockup latches, which then take ``clk_core`` through the fabric clock mux, and every mode gives the same figures.
+In shift and capture the registers include the 111 fabric registers and lockup latches, which then take ``clk_core`` through the fabric clock mux, and every mode gives the same figures.
+In release 1.5 the latest register at slow, a read capture flop of lane 3's attribute RAM, arrives at 3.968 ns, over the 3.0 ns that the tree is built for, and the skew of 0.677 ns is over 0.6 ns; both stand open (Open items).
 
-.. list-table:: ``clk_core`` arrival, release 1.4 (ns)
+.. list-table:: ``clk_core`` arrival, release 1.5 (ns)
    :header-rows: 1
 
    * - Corner
@@ -56,30 +57,30 @@ In shift and capture the registers include the 112 fabric registers and lockup l
      - RAM pins, latest
      - Skew
    * - slow
-     - 1.968
-     - 2.052
-     - 2.252
-     - 1.524
-     - 1.697
-     - 0.284
+     - 3.291
+     - 3.421
+     - 3.968
+     - 2.882
+     - 3.162
+     - 0.677
    * - typical
-     - 1.251
-     - 1.322
-     - 1.468
-     - 0.986
-     - 1.147
-     - 0.217
+     - 2.331
+     - 2.430
+     - 2.874
+     - 2.079
+     - 2.283
+     - 0.544
    * - fast
-     - 0.833
-     - 0.903
-     - 1.036
-     - 0.672
-     - 0.821
-     - 0.204
+     - 1.729
+     - 1.810
+     - 2.180
+     - 1.569
+     - 1.727
+     - 0.451
 
 Sign-off reports the mean arrival at the register clock pins of each clock, with its own extraction.
 
-.. list-table:: Mean clock arrival at the port registers, signoff-16 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff-17 (ns)
    :header-rows: 1
 
    * - Clock
@@ -87,17 +88,17 @@ Sign-off reports the mean arrival at the register clock pins of each clock, with
      - typical
      - fast
    * - ``clk_core``, every mode
-     - 2.052
-     - 1.322
-     - 0.903
+     - 3.421
+     - 2.430
+     - 1.810
    * - ``hclk``, func and bist
-     - 1.318
-     - 0.848
-     - 0.577
+     - 0.861
+     - 0.546
+     - 0.369
    * - ``tck``, every mode
-     - 0.594
-     - 0.377
-     - 0.257
+     - 0.721
+     - 0.458
+     - 0.310
 
 Both give the same mean for ``clk_core`` at every corner, since the clock check reads the parasitics that the sign-off reads.
 
@@ -107,9 +108,9 @@ RAM clock advance
 The RAM clock pins are fed ahead of the registers, which gives the 512x32 read path its margin and takes hold delay off the RAM inputs (Physical design, Core tree).
 Every RAM clock pin must arrive no later than the mean of the flops that capture that RAM's read data, and at most 0.6 ns before it, at every corner and in every mode.
 The feed aims at 0.3 to 0.5 ns at the slow corner.
-As built, the clock check passes in all four modes with these figures, which are the same in every mode:
+As built, the RAM pins meet this in all four modes with these figures, which are the same in every mode:
 
-.. list-table:: RAM clock pins ahead of their read capture flops, release 1.4 (ns)
+.. list-table:: RAM clock pins ahead of their read capture flops, release 1.5 (ns)
    :header-rows: 1
 
    * - Corner
@@ -117,16 +118,16 @@ As built, the clock check passes in all four modes with these figures, which are
      - Ahead of the register mean
      - In the feed's aim
    * - slow
-     - 0.333 to 0.541
-     - 0.355 to 0.528
+     - 0.310 to 0.530
+     - 0.259 to 0.539
      - 60 of 72 pins
    * - typical
-     - 0.150 to 0.323
-     - 0.174 to 0.335
+     - 0.179 to 0.330
+     - 0.147 to 0.351
      - 
    * - fast
-     - 0.063 to 0.219
-     - 0.082 to 0.231
+     - 0.103 to 0.213
+     - 0.083 to 0.241
      - 
 
 The advance lies inside the block and needs nothing from the chip.
@@ -225,9 +226,9 @@ Each rail has five tap pins on each of the north and south edges, ten a rail, on
 A tap pin is 10 x 10 um, and the tap centres lie at 0.1, 0.3, 0.5, 0.7 and 0.9 of the core width.
 The chip reaches the taps from its TopMetal2 straps through TopVia2.
 
-The currents are those of the sign-off drop analysis (signoff-16) at the workload run's power, 138.7 mW at the typical corner, summed over the grid segments that leave each tap.
-A rail carries 115.6 mA in all.
-The power check (``make rel14-check-power`` in signoff-16) finds the workload heavier than the self-test, at 137.7 mW against 126.0 mW, so these currents stand for the heavier workload without scaling.
+The currents are those of the sign-off drop analysis (signoff-17) at the workload run's power, 138.3 mW at the typical corner, summed over the grid segments that leave each tap.
+A rail carries 115.3 mA in all.
+The power check (``make rel15-check-power`` in signoff-17) finds the workload heavier than the self-test, at 137.4 mW against 125.6 mW, so these currents stand for the heavier workload without scaling.
 The last column is 1.25 times the current, the margin at which the grid is judged.
 
 .. list-table::
@@ -243,110 +244,110 @@ The last column is 1.25 times the current, the margin at which the grid is judge
      - south
      - 2.02 to 12.02
      - 405.455
-     - 13.1
-     - 16.4
+     - 13.0
+     - 16.3
    * - ``VSS``
      - south
      - 2.02 to 12.02
      - 1,196.210
+     - 13.3
+     - 16.6
+   * - ``VSS``
+     - south
+     - 2.02 to 12.02
+     - 1,986.960
      - 13.0
      - 16.2
    * - ``VSS``
      - south
      - 2.02 to 12.02
-     - 1,986.960
-     - 12.7
-     - 15.9
+     - 2,777.710
+     - 11.3
+     - 14.1
    * - ``VSS``
      - south
      - 2.02 to 12.02
+     - 3,568.465
+     - 7.7
+     - 9.6
+   * - ``VDD``
+     - south
+     - 18.02 to 28.02
+     - 405.455
+     - 12.8
+     - 16.0
+   * - ``VDD``
+     - south
+     - 18.02 to 28.02
+     - 1,196.210
+     - 13.9
+     - 17.3
+   * - ``VDD``
+     - south
+     - 18.02 to 28.02
+     - 1,986.960
+     - 13.0
+     - 16.2
+   * - ``VDD``
+     - south
+     - 18.02 to 28.02
      - 2,777.710
+     - 11.4
+     - 14.3
+   * - ``VDD``
+     - south
+     - 18.02 to 28.02
+     - 3,568.465
+     - 7.3
+     - 9.1
+   * - ``VDD``
+     - north
+     - 2,016.96 to 2,026.96
+     - 405.455
      - 12.2
      - 15.3
-   * - ``VSS``
-     - south
-     - 2.02 to 12.02
-     - 3,568.465
-     - 8.3
-     - 10.3
    * - ``VDD``
-     - south
-     - 18.02 to 28.02
-     - 405.455
-     - 13.0
-     - 16.3
-   * - ``VDD``
-     - south
-     - 18.02 to 28.02
+     - north
+     - 2,016.96 to 2,026.96
      - 1,196.210
      - 13.4
-     - 16.7
-   * - ``VDD``
-     - south
-     - 18.02 to 28.02
-     - 1,986.960
-     - 12.6
-     - 15.8
-   * - ``VDD``
-     - south
-     - 18.02 to 28.02
-     - 2,777.710
-     - 12.6
-     - 15.8
-   * - ``VDD``
-     - south
-     - 18.02 to 28.02
-     - 3,568.465
-     - 8.0
-     - 10.0
-   * - ``VDD``
-     - north
-     - 2,016.96 to 2,026.96
-     - 405.455
-     - 11.6
-     - 14.5
-   * - ``VDD``
-     - north
-     - 2,016.96 to 2,026.96
-     - 1,196.210
-     - 13.2
-     - 16.5
+     - 16.8
    * - ``VDD``
      - north
      - 2,016.96 to 2,026.96
      - 1,986.960
-     - 12.6
-     - 15.7
+     - 13.1
+     - 16.3
    * - ``VDD``
      - north
      - 2,016.96 to 2,026.96
      - 2,777.710
-     - 11.1
+     - 11.0
      - 13.8
    * - ``VDD``
      - north
      - 2,016.96 to 2,026.96
      - 3,568.465
-     - 7.5
-     - 9.3
+     - 7.2
+     - 9.0
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 405.455
-     - 12.1
-     - 15.1
+     - 12.6
+     - 15.7
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 1,196.210
-     - 12.6
-     - 15.8
+     - 12.9
+     - 16.1
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 1,986.960
-     - 12.7
-     - 15.9
+     - 13.1
+     - 16.4
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
@@ -357,10 +358,10 @@ The last column is 1.25 times the current, the margin at which the grid is judge
      - north
      - 2,032.96 to 2,042.96
      - 3,568.465
-     - 7.8
-     - 9.8
+     - 7.6
+     - 9.5
 
-At 70% of TopVia2's limit of 10 mA a cut, the busiest tap (16.7 mA at 1.25 times) needs at least three TopVia2 cuts, and a 10 x 10 um pin holds 25.
+At 70% of TopVia2's limit of 10 mA a cut, the busiest tap (17.3 mA at 1.25 times) needs at least three TopVia2 cuts, and a 10 x 10 um pin holds 25.
 
 The two bars of an edge are 16 um apart centre to centre.
 The chip's TopMetal2 straps above them must keep the kit's TM2.bR spacing of 5 um wherever one is wider than 5 um and they run side by side for over 50 um, so straps centred on the two bars can be at most 11 um wide.
@@ -375,21 +376,21 @@ The block's share is its own drop from the taps inward, which sign-off measured 
    :header-rows: 1
 
    * - Rail
-     - Block's drop at the workload, signoff-16
+     - Block's drop at the workload, signoff-17
      - Block's drop at 1.25 times
      - Left to the chip up to the taps, at 1.25 times
    * - ``VDD``
-     - 5.85 mV (0.488%)
-     - 7.32 mV (0.610%)
+     - 5.83 mV (0.486%)
+     - 7.29 mV (0.607%)
      - 16.7 mV (1.39%)
    * - ``VSS``
-     - 6.38 mV (0.531%)
-     - 7.97 mV (0.664%)
-     - 16.0 mV (1.34%)
+     - 6.42 mV (0.535%)
+     - 8.03 mV (0.669%)
+     - 16.0 mV (1.33%)
 
 The last column is what the chip's grid may drop from its supply up to the taps, with the taps carrying 1.25 times the currents above.
 The taps of a rail should see the same drop, because the block's figures assume one potential at all ten.
-The power check also finds the busiest grid segment at 57% of its DC current limit on ``VDD`` and 48% on ``VSS``, at 1.25 times the current.
+The power check also finds the busiest grid segment at 63% of its DC current limit on ``VDD`` and 76% on ``VSS``, at 1.25 times the current, where 70% is the bar. The ``VSS`` segment is a 0.44 um Metal1 rail beside the lane 3 RAM row at (1177.15, 381.78), which stands open (``rel15-check-power`` in ``signoff/pending``).
 
 Test access
 -----------
@@ -409,7 +410,7 @@ For the chip they come down to these rules:
 Hand-off views
 --------------
 
-``make rel14-handoff`` builds the views of release 1.4 into ``build/rel14/handoff`` from its final layout, with the spare map beside them, and ``make rel14-check-views`` reads each of them back as the chip would.
+``make rel15-handoff`` builds the views of release 1.5 into ``build/rel15/handoff`` from its final layout, with the spare map beside them, and ``make rel15-check-views`` reads each of them back as the chip would.
 The folder holds the views and two stamps alone, and no view names a path of the machine that built it.
 
 .. list-table::
@@ -437,8 +438,8 @@ The folder holds the views and two stamps alone, and no view names a path of the
      - ``tabouret_bcr_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
      - one flat file for each mode, with driving cells named without a library, so that each reads at any corner
 
-The pin order (``flow/pin_order.tsv``, that of release 1.0) and the scan definition (``doc/scan_chains_1.4.def``) are committed views.
-Each says that it is generated and by what, sign-off compares each with the one built from the checkout, and only ``make renew-pin-order`` and ``make rel14-renew-scan-def`` change them.
+The pin order (``flow/pin_order.tsv``, that of release 1.0) and the scan definition (``doc/scan_chains_1.5.def``) are committed views.
+Each says that it is generated and by what, sign-off compares each with the one built from the checkout, and only ``make renew-pin-order`` and ``make rel15-renew-scan-def`` change them.
 
 Views
 ~~~~~
@@ -448,7 +449,7 @@ Views
 
    * - View
      - Read back by
-     - Result on the hand-off of signoff-16
+     - Result on the hand-off of rel15-4, against the timing of signoff-17
    * - GDS
      - ``scripts/check_gds.py``
      - one top cell, outline equal to the die, no TopMetal2 layer, every cell defined, the same file as sign-off reads
@@ -471,7 +472,7 @@ Each model is compared with the flat routed block at its corner, both timed in O
 The comparison takes the worst port of each interface for input setup and hold and for the output's latest and earliest arrival.
 A model may give at most 3 ps more slack than the flat block, since that would hide a miss at the chip, and at most 50 ps less.
 
-.. list-table:: Model less flat slack on the hand-off of signoff-16 (ps)
+.. list-table:: Model less flat slack on the hand-off of rel15-4, timed against signoff-17 (ps)
    :header-rows: 1
 
    * - Interface
@@ -481,46 +482,46 @@ A model may give at most 3 ps more slack than the flat block, since that would h
      - typical
    * - west
      - input setup, hold
-     - +0.7, -0.3
-     - +0.1, -0.3
-     - +0.2, -0.6
+     - -1.0, -0.1
+     - -0.5, -0.2
+     - 0.0, -0.5
    * - west
      - output latest, earliest
-     - -6.8, +0.3
-     - -1.7, 0.0
-     - -3.0, +0.2
+     - -2.9, -1.5
+     - -0.1, -0.6
+     - -2.3, -1.2
    * - east
      - input setup, hold
-     - +0.3, -0.4
-     - -0.1, 0.0
-     - -0.1, -0.1
+     - -0.1, -0.7
+     - -0.1, -0.2
+     - -0.3, -0.6
    * - east
      - output latest, earliest
-     - -4.4, +0.1
-     - -1.8, -0.1
-     - -1.8, -0.2
+     - -3.3, -1.5
+     - -1.3, -0.8
+     - -2.0, -1.5
    * - AHB-Lite
      - input setup, hold
-     - -0.7, -0.5
-     - -0.9, 0.0
-     - -0.3, -0.2
-   * - AHB-Lite
-     - output latest, earliest
-     - -0.8, +0.4
-     - -0.4, -0.1
+     - -0.2, +0.2
+     - 0.0, 0.0
      - -0.8, 0.0
+   * - AHB-Lite
+     - output latest, earliest
+     - -0.2, -0.1
+     - 0.0, 0.0
+     - -0.2, -0.2
    * - TAP
      - input setup, hold
-     - -0.1, +0.2
+     - -1.0, -0.2
+     - 0.0, -0.1
      - +0.2, -0.2
-     - +0.1, -0.1
    * - TAP
      - ``tdo`` latest, earliest
-     - +0.2, -1.1
-     - +1.0, -0.9
-     - +0.7, -1.1
+     - -1.3, -0.9
+     - +0.8, -1.1
+     - +0.6, -1.0
 
-Over every port the model is at most 1.8 ps more optimistic than the flat block, on ``tr_data[269]`` at slow, and at most 8.6 ps more pessimistic, on the hold of ``hwdata[25]`` at slow.
+Over every port the model is at most 1.4 ps more optimistic than the flat block, on ``tr_data[1]`` at slow, and at most 8.2 ps more pessimistic, on the hold of ``hwdata[2]`` at slow.
 The models' clock-to-output arcs carry no derate, so the chip applies its own 5% derate to them, while the setup and hold arcs already hold the block's derates.
 ``haddr[1:0]`` and ``htrans[0]`` reach nothing inside and have no arc, and the resets have no arc, because their bounds do not follow the clock latency.
 
@@ -530,14 +531,19 @@ No model is written for shift and capture: the chip times scan from the netlist,
 Open items
 ----------
 
-1. Cell density by region at placement is 0.729 and 0.712 in the lane 3 start-time and lane 1 address thirds of release 1.4, spares included, against the 0.70 bar (``make rel14-check-density``).
-   It stands in ``signoff/pending`` under ``rel14-check-density``, as the three regions of 1.0 over the bar stand under ``check-density``.
-   The routed layout meets timing, hold, the clock limits and sign-off with it (run record Cell density by region).
+1. Cell density by region at placement is 0.726, 0.721, 0.718 and 0.705 in the lane 3 address, lane 3 start-time, lane 2 start-time and lane 1 address thirds of release 1.5, spares included, against the 0.70 bar (``make rel15-check-density``).
+   It stands in ``signoff/pending`` under ``rel15-check-density``, as the three regions of 1.0 over the bar stand under ``check-density``.
+   The routed layout of 1.0 met timing, hold, the clock limits and sign-off with it (run record Cell density by region); that of 1.5 does not, as items 5 to 7 say.
 2. Mutants of sign-off's mutation check survive because no test at the ports under the interface's rules shows them (run record Surviving mutants).
-   The mutation check itself passes («MUT»).
+   The mutation check itself passes (28 of 30 and 19 of 20 in signoff-17).
 3. The scan enable tree is not timed by the mode constraints.
-   The test procedure changes ``scan_en`` only with every clock stopped, and ``make rel14-check-scan-enable`` holds the tree's longest delay, 8.800 ns at slow on the slow corner's parasitics, to 20 ns (Test logic, Shift and capture).
-4. Release 1.4 reads the IDCODE and ``ID`` of release 1.3, while its scan chains differ (Release 1.4).
+   The test procedure changes ``scan_en`` only with every clock stopped, and ``make rel15-check-scan-enable`` holds the tree's longest delay, 13.218 ns at slow on the slow corner's parasitics, to 20 ns (Test logic, Shift and capture).
+4. Releases 1.4 and 1.5 read the IDCODE and ``ID`` of release 1.3, while their scan chains differ (Release 1.4, Release 1.5).
+5. The clock tree of release 1.5 misses its limits: insertion 3.968 ns and skew 0.677 ns at slow against 3.0 and 0.6 (``rel15-check-clocks``), and sign-off's clock pin slew at typical, 959 ps against 150 on 15 pins (signoff-17).
+   The first global route took the root net from the ``clk_core`` pin round the west end of the lane 3 RAM row instead of through the row's gap, and a leaf net across the row 3,433 um long (run record Release 1.5).
+   Setup and hold are met with it, since every register's clock is late by about the same.
+6. Three spare flops of release 1.5 stand 93.2, 94.6 and 197.9 um from their cluster's place, against 90 um (``rel15-check-spares``).
+7. One ``VSS`` Metal1 rail segment beside the lane 3 RAM row carries 76% of its DC current limit at 1.25 times the workload current, against 70% (``rel15-check-power``).
 
 Release 1.1
 -----------
@@ -628,7 +634,6 @@ They replace all views of 1.3, and a chip timed with the 1.3 models is timed aga
 The scan chains are stitched anew (``doc/scan_chains_1.4.def``), so the scan patterns are generated again from the 1.4 netlist.
 Because IDCODE is that of 1.3, the test program cannot tell 1.4 from 1.3 at the TAP and takes the release from the chip's own records (Test logic, Scan chains).
 
-The block's own figures in the sections above are those of 1.4.
 The tree of 1.4 is shorter than that of releases 1.0 to 1.3, so the chip balances ``clk_core`` again against the arrival table (Clock insertion).
 
 .. list-table::
@@ -655,3 +660,43 @@ The tree of 1.4 is shorter than that of releases 1.0 to 1.3, so the chip balance
    * - scan-enable tree at slow
      - 11.021 ns, read on nominal parasitics
      - 8.800 ns, read on the slow corner's
+
+Release 1.5
+-----------
+
+Release 1.5 mends a fault of the merge that release 1.4 brought in, and the block is laid out again from its RTL.
+For software, two records a few ticks apart are written in time order however long ago the last record was written; in 1.4 a pair standing around 2^31 ticks after the last record written could leave in the wrong order (Interface, Merge and record output).
+Every register, ``ID`` (version 0x03) and IDCODE (``0x20BC2001``) read as in releases 1.3 and 1.4.
+
+The flow of release 1.0 lays out the patched RTL of 1.5 inside the outline frozen with the RTL, with a repair stage of its own on the routed database, and the spare cells of release 1.2 are added to its final layout as in 1.2 (Physical design, Release 1.5 as made).
+The outline, the ports, the pins and their order, the RAM places and the supply grid and taps are those of 1.0, so the block takes the same place and connections in the chip.
+Every mask is made again, since every cell may have moved.
+``make rel15-handoff`` builds the views of 1.5 into ``build/rel15/handoff``, and they replace all views of 1.4: a chip timed with the 1.4 models is timed again with those of 1.5.
+The scan chains are stitched anew (``doc/scan_chains_1.5.def``), so the scan patterns are generated again from the 1.5 netlist, and the test program takes the release from the chip's own records, since IDCODE is that of 1.3 and 1.4 (Test logic, Scan chains).
+
+The block's own figures in the sections above are those of 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (signoff-16)
+     - Release 1.5 (signoff-17)
+   * - setup and hold, worst of every mode and corner
+     - +0.267 ns, +0.029 ns
+     - +0.103 ns, +0.039 ns
+   * - mean ``clk_core`` arrival at the port registers, slow
+     - 2.052 ns
+     - 3.421 ns
+   * - ``clk_core`` insertion at slow
+     - 2.252 ns
+     - 3.968 ns, over the 3.0 ns limit
+   * - power, full-rate workload, typical
+     - 138.7 mW
+     - 138.3 mW
+   * - scan chains
+     - 2,126 to 2,127 flops
+     - 2,124 to 2,125 flops
+   * - scan-enable tree at slow
+     - 8.800 ns
+     - 13.218 ns

@@ -300,7 +300,7 @@ Register bits that are not listed read as 0 and must be written as 0, so softwar
      - ``ID``
      - RO
      - 
-     - 31:16 0x0BC2, 15:8 version 0x03 in releases 1.3 and 1.4 (0x01 in release 1.0, 0x02 in 1.1 and 1.2), 7:0 NPRED
+     - 31:16 0x0BC2, 15:8 version 0x03 in releases 1.3 to 1.5 (0x01 in release 1.0, 0x02 in 1.1 and 1.2), 7:0 NPRED
    * - 0x0004
      - ``CTRL``
      - RW

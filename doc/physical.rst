@@ -1078,3 +1078,67 @@ Every mode gives the same figures.
      - 0.204
      - 0.063 to 0.219
      - 3.887
+
+Release 1.5 as made
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is laid out afresh from its patched RTL by the flow of release 1.0 with the floorplan script of 1.4, which keeps the frozen outline, and the spares of release 1.2 are then added to its final layout by 1.2's scripts (run record Release 1.5).
+Synthesis gives 106,128 cells, 34,047 of them registers, at 62.2% utilization.
+
+Release 1.5 runs a repair stage of its own (``eco/repair_1.5.tcl``) in the flow's ECO slot, on the routed database before the final stage (``ECO=1``), since the flow's scripts are frozen with release 1.0.
+The route stage times every scene on the one extraction, while sign-off's slow corner puts 12% more capacitance on the wires, and on 1.5 that left a reset release 0.033 ns short of recovery and one net over the libraries' 2.507 ns slew at sign-off's slow corner.
+The stage reads the extraction scaled as sign-off scales it at slow, gives the driving buffer of each net over 2.4 ns the strongest size, resizes cells on paths under 0.05 ns of setup, routes the resized pins again and fails if a miss remains; hold is then checked on the extraction as it is.
+It only resizes, so every wire stays, and on 1.5 it sized 4 buffers up and resized 4 cells (147 um2).
+The net that reached 2.6 ns leaves a buffer south of the lane 3 RAM row and is routed about 3.5 mm round the row to a buffer north of it; its driver is now an sg13g2_buf_16.
+Figures are from layout rel15-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+   * - setup and hold after routing, extracted, every mode at slow and fast
+     - +0.168 ns (func and bist, slow), hold +0.037 ns (fast)
+   * - setup after the repair stage on the slow extraction, and on the flow's
+     - +0.086 ns, +0.289 ns; hold +0.040 ns
+   * - setup and hold at sign-off (signoff-17)
+     - +0.103 ns (recovery of the reset release into lane 0's table, func at slow), hold +0.039 ns (fast)
+   * - router markers, antenna faults
+     - 0, 0
+   * - hold cells
+     - 1.31% of the cell area (4,995 cells)
+   * - spares
+     - 141 clusters, 2,679 cells, 1.25% of the cell area, reach 238.40 um; three flops 93.2 to 197.9 um from their cluster's place, against 90 (open)
+   * - scan chains
+     - 16 chains of 2,124 to 2,125 flops, 282 spare flops off the chains
+   * - cell density at placement, spares included
+     - 0.726, 0.721, 0.718 and 0.705 in the lane 3 address, lane 3 start-time, lane 2 start-time and lane 1 address thirds, against 0.70 (open)
+
+.. list-table:: Core tree of release 1.5 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - RAM pins ahead of their capture flops
+     - Scan-enable settling
+   * - slow
+     - 3.968 (over 3.0)
+     - 0.677 (over 0.6)
+     - 0.310 to 0.530, 60 of 72 in the aim
+     - 13.218
+   * - typical
+     - 2.874
+     - 0.544
+     - 0.179 to 0.330
+     - 8.409
+   * - fast
+     - 2.180
+     - 0.451
+     - 0.103 to 0.213
+     - 5.602
+
+The tree of 1.5 reads 1.6 ns later at slow than that of 1.4, although the tree stage estimated 2.18 ns.
+The first global route of the clock nets took the root net from the ``clk_core`` pin round the west end of the lane 3 RAM row rather than through the row's gap, 3,639 um against 1,180 um in 1.4, and a leaf net whose buffer stands north of the row and whose flops stand south of it runs 3,433 um, so that its flops see 959 ps of clock slew at typical.
+The insertion, the skew and that slew stand open (``rel15-check-clocks``).
+

@@ -142,7 +142,7 @@ The record buffer reads a record at the earliest two edges after its write, and 
 Release 1.3 (ID version 0x03) adds ``STATUS`` bit 5, buffer was full, a flop in ``u_core_regs`` that is set at the end of every cycle in which the buffer level is 512 and cleared by a ``STATUS`` write with bit 5 set, the set taking precedence.
 Its TAP reads IDCODE ``0x20BC2001``, version 2 where releases 1.0 to 1.2 read version 1.
 Release 1.3 changes nothing else, and its gates are spare cells of release 1.2 joined in the metal layers (Integration notes, Release 1.3).
-Release 1.4 keeps the registers, ``ID`` and IDCODE of 1.3, changes the merge as above, and is laid out afresh (Integration notes, Release 1.4).
+Releases 1.4 and 1.5 keep the registers, ``ID`` and IDCODE of 1.3, change the merge as above, and are each laid out afresh (Integration notes, Release 1.4 and Release 1.5).
 
 The AHB-Lite slave ignores ``haddr[1:0]`` and treats BUSY as IDLE.
 ``hrdata`` keeps the last read value, and is 0 after ``hresetn``.

@@ -15,7 +15,7 @@ There is no boundary-scan register, so the codes of EXTEST, SAMPLE and PRELOAD s
 The controller enters Test-Logic-Reset when ``trst_n`` is low or after five rising edges of ``tck`` with ``tms`` high.
 In Test-Logic-Reset the instruction is IDCODE, ``test_mode`` is low, and the BIST start bit is cleared on the falling edge of ``tck`` in that state, or at once while ``trst_n`` is low.
 The version field of IDCODE (bits 31:28) is 1 in releases 1.0 to 1.2 and 2 from release 1.3, so the test program can tell 1.3 from the earlier releases before it picks a scan definition (Scan chains).
-Release 1.4 keeps version 2, although its chains differ from those of 1.3.
+Releases 1.4 and 1.5 keep version 2, although their chains differ from each other's and from those of 1.3.
 
 The instruction register is 4 bits long and captures ``0101``.
 A new instruction takes effect on the falling edge of ``tck`` in Update-IR.
@@ -85,9 +85,9 @@ It is a plain output with no tri-state control, and it is driven low outside Shi
 Scan chains
 -----------
 
-Every functional flop outside the TAP controller is a scan flop (sg13g2_sdfrbpq) on one of 16 chains, 33,949 flops in all in release 1.0, 33,989 in releases 1.1 and 1.2, 33,990 in release 1.3 and 34,030 in release 1.4.
-The spare flops of releases 1.2 and 1.4 are scan flops too, and they stay off the chains, except the one that release 1.3 uses.
-Release 1.4 is laid out afresh, so its chains are stitched anew, 2,126 or 2,127 flops each.
+Every functional flop outside the TAP controller is a scan flop (sg13g2_sdfrbpq) on one of 16 chains, 33,949 flops in all in release 1.0, 33,989 in releases 1.1 and 1.2, 33,990 in release 1.3, 34,030 in release 1.4 and 33,998 in release 1.5.
+The spare flops of releases 1.2, 1.4 and 1.5 are scan flops too, and they stay off the chains, except the one that release 1.3 uses.
+Releases 1.4 and 1.5 are laid out afresh, so their chains are stitched anew, 2,126 or 2,127 flops each in 1.4 and 2,124 or 2,125 in 1.5.
 The chains are stitched after placement, so their order and lengths are those of the routed layout.
 The scan definition (DEF ``SCANCHAINS``) is generated from the routed layout by the flow's scan definition script (``make scan-def``), and the copy committed beside this document is its output for the current layout.
 Each release has its own committed scan definition, and the test program loads the one of the chip's release.
@@ -119,8 +119,12 @@ Each release has its own committed scan definition, and the test program loads t
      - ``0x20BC2001``
      - ``scan_chains_1.4.def``
      - 16, of 2,126 to 2,127 flops, stitched anew
+   * - 1.5
+     - ``0x20BC2001``
+     - ``scan_chains_1.5.def``
+     - 16, of 2,124 to 2,125 flops, stitched anew
 
-An IDCODE of ``0x20BC2001`` leaves releases 1.3 and 1.4, whose chains differ while their IDCODE and ``ID`` (0x03) are the same, so the test program must be told which of the two the chip carries, from the chip's own records.
+An IDCODE of ``0x20BC2001`` leaves releases 1.3, 1.4 and 1.5, whose chains differ while their IDCODE and ``ID`` (0x03) are the same, so the test program must be told which of the three the chip carries, from the chip's own records.
 ``0x10BC2001`` leaves releases 1.0 to 1.2, which the test program tells apart from the chip's own records, or from the version in ``ID`` where the tester reaches the register port (0x01 for 1.0, 0x02 for 1.1 and 1.2).
 Releases 1.1 and 1.2 share their chains, so version 0x02 is enough to pick a definition.
 The chain table below is taken from the scan definition of release 1.0, and from the 1.1 layout's own scan definition for release 1.1.

@@ -84,3 +84,12 @@ Three mutants were drawn in the merge, an enable copy held at 1 (16), the room t
 The survivors are the self-test hold term left out of the watermark of lane 3 (13) and of lane 2 (106, control), and ``u_lane0.u_trigger.hop1`` without its reset (24).
 In 1.4 the merge reads a disabled lane's watermark until the lane holds no record, but a self-test run clears every lane pipeline, match FIFO and merge slot, and no record is taken while it runs, so the watermark that the mutant leaves behind is never compared before the next enable clears it.
 No test at the ports under the interface's rules was found that shows them, and they stay listed.
+
+Release 1.5
+-----------
+
+The mutation check of the 1.5 configuration ran on the patched RTL of 1.5 with its bench, the gap run included, in the release run signoff-17.
+It caught 28 of 30 mutants in all modules and 19 of 20 in control logic, with 3 of each proved equivalent, and coverage was 100% of lines (1,099) and branches (452).
+The survivors are the self-test hold term left out of the watermark of lane 3 (13) and of lane 2 (104, control), the same two faults that 13 and 106 were in 1.4 under the numbering of the changed RTL, and ``u_lane0.u_trigger.hop1`` without its reset (24).
+They survive for the reasons given for 1.4 and 1.0, and stay listed.
+In a bench run with mutants and coverage on 1.5 before the release run, one mutant fell in the merge, the new rank's pairwise compare held at 1 (15), and the predicates run caught it.

@@ -69,3 +69,12 @@ signoff-rel14-1,2026-12-27,9e34f21,sign-off of 1.4 in the work tree (whole at 4 
 signoff-rel14-2,2026-12-27,8f6436b,sign-off of 1.4 in the work tree (whole at 5 jobs),,,,,,3358632,stopped after 2 min to start the release run; not counted
 signoff-16,2026-12-27,03227d2,make signoff from a clean checkout beside the locked limits (1.4 in full),0.2667,,0.0291,0,0,3358632,HOME set to an empty folder; 1.4 DEF equal to rel14-2; SIGNOFF PASS (31 passed; lock compared; frozen spare stage kept; goals met); every own step passed but rel14-check-density (open); 113 min; peak 44515 MB
 ci-rel14-1,2026-12-27,9008118,.ci/run (make ci) on a clean clone with an empty HOME,0.482,0,0.045,0,0,,every step passed in 32 min: model tests and cases; bench with mutants (28 of 30 and 19 of 20) and coverage on the 1.4 copy; the 1.4 flow through routing and its spares within the bars; early run; equivalence of the routed netlist; the lock check not applicable outside the lock's folder
+rel15-1,2026-12-27,929bc03,clock tree (release 1.5 laid out afresh),,,,,,,the flow of 1.0 on the 1.5 RTL in the frozen outline; stopped in the tree stage to take a comment change of the RTL patch (0fe5403); not counted
+rel15-2,2026-12-27,0fe5403,detailed route and spares (release 1.5),0.168,0,0.037,0,0,3322629,106128 cells synthesized; floorplan and placement of rel15-1 kept since synthesis gave the same netlist; 141 spare clusters (2679 cells); signoff-rel15-1 found recovery and slew misses at slow; not kept
+signoff-rel15-1,2026-12-27,0fe5403,sign-off of rel15-2 in the work tree (--only slack electrical at 4 jobs),-0.0326,,0.0390,,,,recovery -0.033 ns from u_core_reset_sync.stage2 to u_lane0.u_table.s4_time[13] RESET_B (func and bist at slow; 8 endpoints); slew 2.625 ns at load_slew57733/A against 2.507 at slow; 19 min
+rel15-3,2026-12-27,aa0af53,ECO stage and spares (release 1.5),0.289,0,0.040,0,0,3364221,ECO stage on rel15-2's routed database with the slow corner's scaled extraction: 4 buffers to sg13g2_buf_16 and 4 cells resized (147 um2); setup +0.086 ns and no slew miss on the slow extraction; 141 spare clusters (2679 cells); chains 2124 to 2125; density at placement 0.726 (open); kept
+signoff-rel15-2,2026-12-27,aa0af53,sign-off of rel15-3 in the work tree (--only slack electrical at 4 jobs),0.1034,,0.0390,,,,slack and electrical pass in every mode and corner; 23 min
+signoff-17,2026-12-27,9bc7e16,make signoff from a clean checkout beside the locked limits (1.5 in full),0.1034,,0.0390,0,0,3364220,HOME set to an empty folder; 1.5 DEF equal to rel15-3; SIGNOFF FAIL (29 of 31 passed; lock failed on flow/eco.tcl; clocks failed on clock pin slew 959 ps at typical on 15 pins); own steps failed: rel15-check-clocks (insertion 3.968 ns; skew 0.677 ns at slow) rel15-check-spares rel15-check-power and rel15-check-density (listed); rel15-check-views not run; 139 min; peak 40914 MB
+rel15-4,2026-12-27,9bc7e16,repair stage and spares (release 1.5),0.289,0,0.040,0,0,3364221,the repair stage moved to eco/repair_1.5.tcl and flow/eco.tcl put back as locked (work tree); final DEF equal to rel15-3 byte for byte
+signoff-rel15-3,2026-12-27,6dd8ab3,sign-off lock check of the work tree (--only lock),,,,,,,the lock check passes with flow/eco.tcl as locked and the repair stage in eco/repair_1.5.tcl
+views-rel15-1,2026-12-27,6dd8ab3,hand-off views of rel15-4 and their checks (make rel15-handoff; make rel15-check-views against signoff-17's timing),,,,,,,every check passed; SDC and SPEF within 2.5 ps of the sign-off slack; timing models within +1.4 and -8.2 ps of the flat block; the spare map written with rel15-check-spares reported as open
