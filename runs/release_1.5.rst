@@ -156,5 +156,7 @@ Before and after
      - 0.729
      - 0.726
 
+The test command, ``.ci/run`` on a clean clone of commit 83fab8c with an empty ``HOME``, passed every step in 34 minutes (ci-rel15-1), with ``rel15-check-spares`` reported as open.
+
 Not run: a release run on the commit that holds the repair stage outside the locked flow, a fix of the clock routes, and a study of the power segment.
 The layouts of 1.0 to 1.4 were not rebuilt from this checkout (``SIGNOFF_REBUILT`` was empty).
