@@ -99,7 +99,9 @@ The project's clock check fails on the same tree: insertion 3.968 ns and skew 0.
 The tree stage estimated 2.18 ns, and the first global route of the clock nets already read 3.62 ns (2.61 ns in 1.4).
 That route took the root net from the ``clk_core`` pin, which stands in line with the gap of the lane 3 RAM row, round the west end of the row to the root buffer north of it, 3,639 um against 1,180 um in 1.4, and a leaf net whose buffer stands north of the row and whose flops stand south of it runs 3,433 um.
 The route stage gives each clock net a greatest length of 1.5 times its span plus 50 um, which this global route did not keep, and no check of the flow stops on a clock net over its length or on the insertion.
-Why the gap was closed to the clock nets in 1.5 and open in 1.4 was not found in this session.
+A count on the final DEFs finds 14 clock nets of 1.5 routed over 1.5 times their pins' half perimeter plus 300 um, against 3 in 1.4, and each of the 14 has pins on both sides of a RAM row: the root and four nets across the lane 3 row, and nine, most of them leaves of gated clocks, across the lane 0 row.
+The tree stage thus grouped sinks on both sides of a RAM row under one buffer more often in 1.5, and their routes go round the rows.
+Why the root net did not take the gap in line with its pin was not found.
 
 The project's steps beside and after the sign-off passed but four.
 ``rel15-check-clocks`` failed as above, ``rel15-check-spares`` on three spare flops 93.2, 94.6 and 197.9 um from their cluster's place against 90, where the spare plan found less room than planned in five clusters, and ``rel15-check-power`` on one ``VSS`` Metal1 segment beside the lane 3 RAM row at 76% of its DC limit at 1.25 times, against 70%.
