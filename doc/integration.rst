@@ -390,7 +390,7 @@ The block's share is its own drop from the taps inward, which sign-off measured 
 
 The last column is what the chip's grid may drop from its supply up to the taps, with the taps carrying 1.25 times the currents above.
 The taps of a rail should see the same drop, because the block's figures assume one potential at all ten.
-The power check also finds the busiest grid segment at 63% of its DC current limit on ``VDD`` and 76% on ``VSS``, at 1.25 times the current, where 70% is the bar. The ``VSS`` segment is a 0.44 um Metal1 rail beside the lane 3 RAM row at (1177.15, 381.78), which stands open (``rel15-check-power`` in ``signoff/pending``).
+The power check also finds the busiest grid segment at 63% of its DC current limit on ``VDD`` and 76% on ``VSS``, at 1.25 times the current, where 70% is the bar. The ``VSS`` segment is a 0.44 um Metal1 rail beside the south RAM row at (1177.15, 381.78), which stands open (``rel15-check-power`` in ``signoff/pending``).
 
 Test access
 -----------
@@ -540,10 +540,10 @@ Open items
    The test procedure changes ``scan_en`` only with every clock stopped, and ``make rel15-check-scan-enable`` holds the tree's longest delay, 13.218 ns at slow on the slow corner's parasitics, to 20 ns (Test logic, Shift and capture).
 4. Releases 1.4 and 1.5 read the IDCODE and ``ID`` of release 1.3, while their scan chains differ (Release 1.4, Release 1.5).
 5. The clock tree of release 1.5 misses its limits: insertion 3.968 ns and skew 0.677 ns at slow against 3.0 and 0.6 (``rel15-check-clocks``), and sign-off's clock pin slew at typical, 959 ps against 150 on 15 pins (signoff-17).
-   The first global route took the root net from the ``clk_core`` pin round the west end of the lane 3 RAM row instead of through the row's gap, and a leaf net across the row 3,433 um long (run record Release 1.5).
+   The first global route took the root net from the ``clk_core`` pin round the west end of the south RAM row instead of through the row's gap, and a leaf net across the row 3,433 um long (run record Release 1.5).
    Setup and hold are met with it, since every register's clock is late by about the same.
 6. Three spare flops of release 1.5 stand 93.2, 94.6 and 197.9 um from their cluster's place, against 90 um (``rel15-check-spares``).
-7. One ``VSS`` Metal1 rail segment beside the lane 3 RAM row carries 76% of its DC current limit at 1.25 times the workload current, against 70% (``rel15-check-power``).
+7. One ``VSS`` Metal1 rail segment beside the south RAM row carries 76% of its DC current limit at 1.25 times the workload current, against 70% (``rel15-check-power``).
 
 Release 1.1
 -----------

@@ -1089,7 +1089,7 @@ Release 1.5 runs a repair stage of its own (``eco/repair_1.5.tcl``) in the flow'
 The route stage times every scene on the one extraction, while sign-off's slow corner puts 12% more capacitance on the wires, and on 1.5 that left a reset release 0.033 ns short of recovery and one net over the libraries' 2.507 ns slew at sign-off's slow corner.
 The stage reads the extraction scaled as sign-off scales it at slow, gives the driving buffer of each net over 2.4 ns the strongest size, resizes cells on paths under 0.05 ns of setup, routes the resized pins again and fails if a miss remains; hold is then checked on the extraction as it is.
 It only resizes, so every wire stays, and on 1.5 it sized 4 buffers up and resized 4 cells (147 um2).
-The net that reached 2.6 ns leaves a buffer south of the lane 3 RAM row and is routed about 3.5 mm round the row to a buffer north of it; its driver is now an sg13g2_buf_16.
+The net that reached 2.6 ns leaves a buffer below the south RAM row and is routed about 3.5 mm round the row to a buffer above it; its driver is now an sg13g2_buf_16.
 Figures are from layout rel15-3.
 
 .. list-table::
@@ -1139,6 +1139,6 @@ Figures are from layout rel15-3.
      - 5.602
 
 The tree of 1.5 reads 1.6 ns later at slow than that of 1.4, although the tree stage estimated 2.18 ns.
-The first global route of the clock nets took the root net from the ``clk_core`` pin round the west end of the lane 3 RAM row rather than through the row's gap, 3,639 um against 1,180 um in 1.4, and a leaf net whose buffer stands north of the row and whose flops stand south of it runs 3,433 um, so that its flops see 959 ps of clock slew at typical.
+The first global route of the clock nets took the root net from the ``clk_core`` pin round the west end of the south RAM row rather than through the row's gap, 3,639 um against 1,180 um in 1.4, and a leaf net whose buffer stands north of the row and whose flops stand south of it runs 3,433 um, so that its flops see 959 ps of clock slew at typical.
 The insertion, the skew and that slew stand open (``rel15-check-clocks``).
 

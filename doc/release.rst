@@ -78,12 +78,12 @@ Open in 1.5
      - the clock nets' routes below, and a repair stage first written into the flow's frozen script
    * - clock insertion and skew at slow (``rel15-check-clocks``)
      - 3.968 ns against 3.0 and 0.677 ns against 0.6, every mode
-     - The first global route took the root net round the west end of the lane 3 RAM row instead of through its gap (3,639 um against 1,180 um in 1.4), and a leaf net across the row 3,433 um long (run record Release 1.5).
+     - The first global route took the root net round the west end of the south RAM row instead of through its gap (3,639 um against 1,180 um in 1.4), and a leaf net across the row 3,433 um long (run record Release 1.5).
    * - spare flops near their cluster (``rel15-check-spares``)
      - three flops 93.2, 94.6 and 197.9 um from their cluster's place, against 90
      - The spare plan of 1.2 found less room than planned in five clusters of 1.5's layout.
    * - supply current density (``rel15-check-power``)
-     - one ``VSS`` Metal1 segment beside the lane 3 RAM row at 76% of its DC limit at 1.25 times, against 70%
+     - one ``VSS`` Metal1 segment beside the south RAM row at 76% of its DC limit at 1.25 times, against 70%
      - not studied yet
    * - surviving mutants 13, 24 and 104
      - 28 of 30 and 19 of 20 caught

@@ -97,14 +97,14 @@ The stage now stands in ``eco/repair_1.5.tcl``, which the flow runs through ``EC
 The clocks check failed on the clock pin slew of 15 flops at typical, the leaf of lane 3's attribute read capture flops.
 The project's clock check fails on the same tree: insertion 3.968 ns and skew 0.677 ns at slow in every mode, against 3.0 and 0.6.
 The tree stage estimated 2.18 ns, and the first global route of the clock nets already read 3.62 ns (2.61 ns in 1.4).
-That route took the root net from the ``clk_core`` pin, which stands in line with the gap of the lane 3 RAM row, round the west end of the row to the root buffer north of it, 3,639 um against 1,180 um in 1.4, and a leaf net whose buffer stands north of the row and whose flops stand south of it runs 3,433 um.
+That route took the root net from the ``clk_core`` pin, which stands in line with the gap of the south RAM row, round the west end of the row to the root buffer north of it, 3,639 um against 1,180 um in 1.4, and a leaf net whose buffer stands north of the row and whose flops stand south of it runs 3,433 um.
 The route stage gives each clock net a greatest length of 1.5 times its span plus 50 um, which this global route did not keep, and no check of the flow stops on a clock net over its length or on the insertion.
-A count on the final DEFs finds 14 clock nets of 1.5 routed over 1.5 times their pins' half perimeter plus 300 um, against 3 in 1.4, and each of the 14 has pins on both sides of a RAM row: the root and four nets across the lane 3 row, and nine, most of them leaves of gated clocks, across the lane 0 row.
+A count on the final DEFs finds 14 clock nets of 1.5 routed over 1.5 times their pins' half perimeter plus 300 um, against 3 in 1.4, and each of the 14 has pins on both sides of a RAM row: the root and four nets across the south row (lanes 2 and 3), and nine, most of them leaves of gated clocks, across the north row (lanes 0 and 1).
 The tree stage thus grouped sinks on both sides of a RAM row under one buffer more often in 1.5, and their routes go round the rows.
 Why the root net did not take the gap in line with its pin was not found.
 
 The project's steps beside and after the sign-off passed but four.
-``rel15-check-clocks`` failed as above, ``rel15-check-spares`` on three spare flops 93.2, 94.6 and 197.9 um from their cluster's place against 90, where the spare plan found less room than planned in five clusters, and ``rel15-check-power`` on one ``VSS`` Metal1 segment beside the lane 3 RAM row at 76% of its DC limit at 1.25 times, against 70%.
+``rel15-check-clocks`` failed as above, ``rel15-check-spares`` on three spare flops 93.2, 94.6 and 197.9 um from their cluster's place against 90, where the spare plan found less room than planned in five clusters, and ``rel15-check-power`` on one ``VSS`` Metal1 segment beside the south RAM row at 76% of its DC limit at 1.25 times, against 70%.
 ``rel15-check-density`` failed as listed, and ``rel15-check-views`` did not run, since the hand-off stopped on the spare check that writes the spare map.
 The hand-off now writes the map and goes on when ``signoff/pending`` lists ``rel15-check-spares``, and the views were read back in the work tree on rel15-4 against signoff-17's timing (views-rel15-1: every check passed; SDC and SPEF within 2.5 ps of the sign-off slack, timing models within +1.4 and -8.2 ps of the flat block).
 The clock, spare and power misses stand in ``signoff/pending``, and so does density.

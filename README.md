@@ -7,7 +7,7 @@ It holds 18 two-port RAMs, an AHB-Lite register slave, full scan in 16 chains, a
 **Release 1.5** (`doc/release.rst`) mends a fault of the merge that release 1.4 brought in. The merge ranks its candidates from the time of the lowest lane's candidate instead of the last record taken, so records a few ticks apart are written in time order however long ago the last record was written, and records whose times stand more than 2^31 ticks apart, which source rule 3 rules out, are still written at the latest once the lanes are disabled. The block is laid out afresh from the patched RTL of 1.5 by the flow of release 1.0 inside the frozen outline, with a repair stage of its own in the flow's ECO slot on the routed database (`eco/repair_1.5.tcl`), which repairs slew and setup on the slow corner's parasitics by resizing, and the spare cells of release 1.2 are added to its final layout (`eco/release_1.5.mk`, run record Release 1.5). Its registers, `ID` (0x03) and IDCODE (0x20BC2001) read as in 1.3 and 1.4, although its scan chains differ.
 
 - **Not signed off.** The release run signoff-17, `make signoff` on a clean checkout of commit 9bc7e16 beside the locked limits with `HOME` set to an empty folder, rebuilt the layout (equal to rel15-3 of the work tree byte for byte) and gave SIGNOFF FAIL with 29 of 31 checks passed. The clocks check failed on the clock pin slew at typical (959 ps against 150 on 15 pins), and the lock check on `flow/eco.tcl`, where that commit held the repair stage; the stage has since moved to `eco/repair_1.5.tcl`, which gives the same layout byte for byte (rel15-4) and passes the lock check (signoff-rel15-3, `--only lock`), and no release run has been made since. It took 139 minutes, with 40,914 MB of memory in use at the peak.
-- Open, in `signoff/pending`: the clock tree's insertion (3.968 ns against 3.0) and skew (0.677 ns against 0.6) at slow, because the first global route took the clock root net round the west end of the lane 3 RAM row and a leaf net across it 3,433 um long (`rel15-check-clocks`); three spare flops 93 to 198 um from their cluster's place against 90 (`rel15-check-spares`); one `VSS` Metal1 rail segment at 76% of its DC limit against 70% (`rel15-check-power`); cell density by region at placement over 0.70 in four lane thirds (`rel15-check-density`). Mutants 13, 24 and 104 survive (`runs/mutant_survivors.rst`). IDCODE and `ID` do not tell 1.5 from 1.4 or 1.3, whose chains differ (Design review, F3).
+- Open, in `signoff/pending`: the clock tree's insertion (3.968 ns against 3.0) and skew (0.677 ns against 0.6) at slow, because the first global route took the clock root net round the west end of the south RAM row and a leaf net across it 3,433 um long (`rel15-check-clocks`); three spare flops 93 to 198 um from their cluster's place against 90 (`rel15-check-spares`); one `VSS` Metal1 rail segment at 76% of its DC limit against 70% (`rel15-check-power`); cell density by region at placement over 0.70 in four lane thirds (`rel15-check-density`). Mutants 13, 24 and 104 survive (`runs/mutant_survivors.rst`). IDCODE and `ID` do not tell 1.5 from 1.4 or 1.3, whose chains differ (Design review, F3).
 
 **Releases 1.0 to 1.4** came before. Release 1.4 was laid out afresh by the rules of `eco/release_1.4.mk`, which the 1.5 layout no longer needs; they stay in the tree, outside `make`, `make ci` and the default `make signoff`, and run as they did at commit ac58491, whose README gives 1.4's figures. Release 1.3 added `STATUS` bit 5 and the version codes as a metal-only change on 1.2, the tape-out database that carried spare cells on release 1.1's layout, which was a functional ECO on release 1.0 (route-13). Their layouts were made by the ECO and metal-only scripts in `eco/` (`eco/eco.mk`, `eco/eco3.mk`), which also stay outside `make`, `make ci` and the default `make signoff`, and run as they did at commit b1da44a, whose README and `doc/release.rst` give their figures.
 
@@ -21,7 +21,7 @@ Figures below come from the release run signoff-17 (`make signoff` on a clean ch
 | Core clock 130 MHz, setup at slow with 5% OCV, all four modes | 7.692 ns | worst slack +0.103 ns (recovery of the reset release into lane 0's table, func and bist at slow) | signoff-17 |
 | Hold at slow, typical and fast, all modes | >= 0 | worst +0.039 ns (fast) | signoff-17 |
 | Port registers within 0.5 ns of the mean clock arrival | 0.5 ns | 0.127 ns (clk_core, typical), 0.130 ns at slow | signoff-17 |
-| Clock pin slew at typical | 150 ps | **959 ps on 15 pins (missed)**: the flops of a leaf net routed 3,433 um across the lane 3 RAM row | signoff-17 |
+| Clock pin slew at typical | 150 ps | **959 ps on 15 pins (missed)**: the flops of a leaf net routed 3,433 um across the south RAM row | signoff-17 |
 | Signal slew, capacitance, fanout | Liberty limits | met; worst slew 2.409 ns of 2.507 at slow | signoff-17 |
 | Clock insertion, every sink, mode and corner, on each corner's parasitics | <= 3.0 ns | **3.968 ns at slow (missed)**, 2.874 ns (typical), 2.180 ns (fast), the same in every mode | `make rel15-check-clocks`, signoff-17 |
 | Clock skew over flops and latches | <= 0.6 ns | **0.677 ns at slow (missed)**, 0.544 ns (typical), 0.451 ns (fast) | `make rel15-check-clocks`, signoff-17 |
