@@ -102,6 +102,7 @@ The route stage gives each clock net a greatest length of 1.5 times its span plu
 A count on the final DEFs finds 14 clock nets of 1.5 routed over 1.5 times their pins' half perimeter plus 300 um, against 3 in 1.4, and each of the 14 has pins on both sides of a RAM row: the root and four nets across the south row (lanes 2 and 3), and nine, most of them leaves of gated clocks, across the north row (lanes 0 and 1).
 The tree stage thus grouped sinks on both sides of a RAM row under one buffer more often in 1.5, and their routes go round the rows.
 Why the root net did not take the gap in line with its pin was not found.
+A trial that gave the tree builder ``-obstruction_aware`` through a copy of the tool hooks outside the repository (rel15-exp-1) built the same tree, with the same estimate of 2.18 ns and 3.62 ns after the first global route, and was stopped there; the option is no fix.
 
 The project's steps beside and after the sign-off passed but four.
 ``rel15-check-clocks`` failed as above, ``rel15-check-spares`` on three spare flops 93.2, 94.6 and 197.9 um from their cluster's place against 90, where the spare plan found less room than planned in five clusters, and ``rel15-check-power`` on one ``VSS`` Metal1 segment beside the south RAM row at 76% of its DC limit at 1.25 times, against 70%.

@@ -79,3 +79,4 @@ rel15-4,2026-12-27,9bc7e16,repair stage and spares (release 1.5),0.289,0,0.040,0
 signoff-rel15-3,2026-12-27,6dd8ab3,sign-off lock check of the work tree (--only lock),,,,,,,the lock check passes with flow/eco.tcl as locked and the repair stage in eco/repair_1.5.tcl
 views-rel15-1,2026-12-27,6dd8ab3,hand-off views of rel15-4 and their checks (make rel15-handoff; make rel15-check-views against signoff-17's timing),,,,,,,every check passed; SDC and SPEF within 2.5 ps of the sign-off slack; timing models within +1.4 and -8.2 ps of the flat block; the spare map written with rel15-check-spares reported as open
 ci-rel15-1,2026-12-27,83fab8c,.ci/run (make ci) on a clean clone with an empty HOME,0.168,0,0.037,0,0,,every step passed in 34 min: model tests and cases (the rank proof failing on 1.4's merge and on the sign-only copy); rank proof; bench with mutants (28 of 30 and 19 of 20) and coverage on the 1.5 copy; the 1.5 flow through routing; its repair stage and spares within the bars with rel15-check-spares reported as open; early run; equivalence of the routed netlist
+rel15-exp-1,2026-12-27,f754f17,clock tree and global route (trial outside the repository),,,,,,,the tree builder given -obstruction_aware through a copy of the tool hooks: the same tree (latency 2.176 ns estimated; 3.621 ns after the first global route); stopped in routing; not kept
