@@ -147,8 +147,6 @@ Closed in 1.4
      - pass, the cut chain found, equal
    * - bench, coverage and mutants on the patched RTL
      - 12 runs pass, 100% of lines and branches, 28 of 30 and 19 of 20
-   * - hand-off views read back (``make rel15-check-views`` on rel15-4, against signoff-17's timing; not run in signoff-17, whose hand-off stopped on the spare check)
-     - pass; SDC and SPEF within 2.5 ps of the sign-off slack, timing models within +1.4 and -8.2 ps of the flat block
 
 Open in 1.4
 ~~~~~~~~~~~
