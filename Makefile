@@ -77,6 +77,10 @@ export CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR HANDOFF_DIR
 # ECO_SCRIPT names its script: the frozen flow's own, or that of a later release.
 ECO ?= 0
 ECO_SCRIPT ?= flow/eco.tcl
+# ROUTE_CLOCKS_SCRIPT names a later release's own clock steps, which the route stage sources before its first global
+# route (tool hook route_clocks); the frozen flow has none.
+ROUTE_CLOCKS_SCRIPT ?=
+export ROUTE_CLOCKS_SCRIPT
 ifeq ($(ECO),1)
 FINAL_INPUT := $(ECO_DIR)/$(TOP).odb
 else
@@ -98,7 +102,7 @@ $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
 	$(PLACE_AND_ROUTE) flow/cts_repair.tcl > $(CTS_DIR)/repair.log 2>&1 || (tail -n 30 $(CTS_DIR)/repair.log; rm -f $@; false)
 
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_DIR)/$(TOP).odb
-	@$(STAMP) $@ $(CTS_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/route.tcl
+	@$(STAMP) $@ $(CTS_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) flow/route.tcl $(ROUTE_CLOCKS_SCRIPT)
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 	$(PLACE_AND_ROUTE) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -n 30 $(ROUTE_DIR)/route.log; rm -f $@; false)

@@ -26,13 +26,15 @@ $(REL15_DIR)/design.json: $(REL15_DIR)/sources.sha
 	$(PYTHON) eco/design.py $(REL15_SRC)/design.json $(REL15_SRC) > $@
 
 # The flow of release 1.0 runs on the patched RTL in a build folder of its own, from synthesis to the final layout,
-# inside the frozen outline, with 1.5's repair stage in the ECO slot on the routed database, which repairs slew and
-# setup on the slow corner's parasitics. The flow's own scripts are frozen with release 1.0.
+# inside the frozen outline, with 1.5's clock steps in the route stage before its first global route (the root
+# buffer over the clock pin, registers across a RAM row from their leaf moved to a leaf on their side), and 1.5's
+# repair stage in the ECO slot on the routed database, which repairs slew and setup on the slow corner's parasitics.
+# The flow's own scripts are frozen with release 1.0.
 REL15_RTL = $(addprefix $(REL15_SRC)/,$(RTL_FILES))
 REL15_FLOW_DIR := $(REL15_DIR)/flow
 REL15_FLOW = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD_DIR=$(REL15_FLOW_DIR) RTL_FILES="$(REL15_RTL)" \
     NETLIST=$(REL15_FLOW_DIR)/synth/$(TOP).v FLOORPLAN_SCRIPT=eco/floorplan_1.4.tcl ECO=1 \
-    ECO_SCRIPT=eco/repair_1.5.tcl
+    ECO_SCRIPT=eco/repair_1.5.tcl ROUTE_CLOCKS_SCRIPT=eco/route_clocks_1.5.tcl
 
 .PHONY: rel15-synth rel15-place rel15-route rel15-flow
 rel15-synth: rel15-sources

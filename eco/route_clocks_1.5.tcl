@@ -1,0 +1,273 @@
+# Release 1.5: clock nets against the RAM rows, sourced by the route stage before its first global route, once the
+# tree stands and is held. A RAM row leaves a net only its two 20 um gaps and its ends to cross by; signal nets fill
+# the gaps, and a clock net that loses its gap goes round an end of the row, over 2 mm. In the first layout of 1.5
+# the core clock's root net went round the west end of the south row (3,639 um), and a leaf net with one register
+# across the row from its buffer went round too (3,433 um), so that the tree's insertion came to 3.97 ns at slow.
+# Two steps keep the tree's crossings few and short:
+#  - The core clock's pin faces a gap of the south row. Its root buffer is moved to the row straight above the pin,
+#    just past the RAM row, so that the root net runs straight up through the gap, the shortest way it has.
+#  - A register that stands across a RAM row from its leaf buffer is moved to the nearest leaf of its own tree, with
+#    room under the libraries' fanout limit, whose buffer stands on the register's side of every row.
+# Each step prints what it did. The bounds of the tool hook then hold every clock net near its length.
+
+set route_clock_port clk_core
+# RAMs count as a row over a pin or a register within this reach of their sides
+set route_clock_row_reach 60.0
+# a register moves to a leaf buffer no further than this
+set route_clock_leaf_reach 100.0
+set route_clock_leaf_fanout 8
+
+proc rc_point {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc rc_row_boxes {block} {
+    set reach [expr {round($::route_clock_row_reach * [$block getDefUnits])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
+    if {![llength $boxes]} {
+        error "route_clocks: no RAM in the design"
+    }
+    return $boxes
+}
+
+# -1 below a RAM, 1 above it, 0 beside or inside it
+proc rc_side {box x y} {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1} { return 0 }
+    if {$y < $y0} { return -1 }
+    if {$y > $y1} { return 1 }
+    return 0
+}
+
+# whether two points stand on opposite sides of a RAM
+proc rc_across {boxes ax ay bx by} {
+    foreach box $boxes {
+        set a [rc_side $box $ax $ay]
+        set b [rc_side $box $bx $by]
+        if {$a != 0 && $b != 0 && $a != $b} { return 1 }
+    }
+    return 0
+}
+
+proc rc_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc rc_is_tree_cell {inst} {
+    string match clkbuf_* [$inst getName]
+}
+
+# the net at the head of a tree: up through the tree's buffers to a clock gate's output or a port
+proc rc_tree_head {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [rc_driver $net]
+        if {$driver eq "" || ![rc_is_tree_cell [$driver getInst]]} { return $net }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} { return $net }
+        set net $input
+    }
+    error "route_clocks: the tree above [$net getName] is deeper than 64 levels"
+}
+
+# Root buffer over the pin. The pin's RAM row is the band of RAMs that starts with the first one above the pin.
+proc rc_root_over_pin {block port_name} {
+    set dbu [$block getDefUnits]
+    set reach [expr {$::route_clock_row_reach * $dbu}]
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+        error "route_clocks: no port $port_name"
+    }
+    lassign [rc_point $bterm] px py
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || ![rc_is_tree_cell [[lindex $loads 0] getInst]]} {
+        error "route_clocks: $port_name drives [llength $loads] pins, not the one root buffer of its tree"
+    }
+    set root_pin [lindex $loads 0]
+    set root [$root_pin getInst]
+    set band_bottom ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$px < [$box xMin] - $reach || $px > [$box xMax] + $reach || [$box yMin] < $py} continue
+        if {$band_bottom eq "" || [$box yMin] < $band_bottom} { set band_bottom [$box yMin] }
+    }
+    if {$band_bottom eq ""} {
+        puts "route_clocks: no RAM row over the $port_name pin; its root buffer stays"
+        return
+    }
+    # RAMs stacked on the first one, with at most a pair's gap between them
+    set band_top $band_bottom
+    set grew 1
+    while {$grew} {
+        set grew 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            if {$px < [$box xMin] - $reach || $px > [$box xMax] + $reach} continue
+            if {[$box yMin] < $band_bottom || [$box yMin] > $band_top + round($::pair_gap * $dbu)} continue
+            if {[$box yMax] > $band_top} {
+                set band_top [$box yMax]
+                set grew 1
+            }
+        }
+    }
+    # the nearest place in the first rows past the RAM row where the buffer overlaps no cell that stands fixed;
+    # the legalizer moves the others
+    set least [expr {$band_top + round($::ram_halo * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set y [lindex [$row getOrigin] 1]
+        if {$y >= $least} { lappend rows [list $y $row] }
+    }
+    set rows [lrange [lsort -integer -index 0 $rows] 0 2]
+    if {![llength $rows]} {
+        error "route_clocks: no row above the RAM row over the $port_name pin"
+    }
+    set box [$root getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set offset [expr {[lindex [rc_point $root_pin] 0] - [$box xMin]}]
+    set reach [expr {round($::route_clock_row_reach * $dbu)}]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {$inst eq $root || [lsearch -exact {FIRM FIXED LOCKED COVER} [$inst getPlacementStatus]] < 0} continue
+        set other [$inst getBBox]
+        if {[$other xMax] < $px - $reach - $width || [$other xMin] > $px + $reach + $width} continue
+        lappend fixed [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+    }
+    set place ""
+    foreach entry $rows {
+        lassign $entry y row
+        lassign [$row getOrigin] x0
+        set site [[$row getSite] getWidth]
+        set height [[$row getSite] getHeight]
+        set aim [expr {$x0 + round(double($px - $offset - $x0) / $site) * $site}]
+        for {set step 0} {$step * $site <= $reach && $place eq ""} {incr step} {
+            foreach x [list [expr {$aim - $step * $site}] [expr {$aim + $step * $site}]] {
+                set free 1
+                foreach other $fixed {
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$ox0 < $x + $width && $ox1 > $x && $oy0 < $y + $height && $oy1 > $y} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set place [list $x $y $row]
+                    break
+                }
+            }
+        }
+        if {$place ne ""} break
+    }
+    if {$place eq ""} {
+        error "route_clocks: no free place for the root buffer of $port_name within\
+            [format %.0f $::route_clock_row_reach] um of its pin's line"
+    }
+    lassign $place x y row
+    lassign [$root getLocation] bx by
+    set status [$root getPlacementStatus]
+    $root setPlacementStatus PLACED
+    $root setOrient [$row getOrient]
+    $root setLocation $x $y
+    $root setPlacementStatus $status
+    puts [format "route_clocks: root buffer %s of %s moved from (%.2f, %.2f) to (%.2f, %.2f), its input %.2f um\
+        beside the pin's line" [$root getName] $port_name [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {($x + $offset - $px) / double($dbu)}]]
+}
+
+# leaf nets: driven by a tree buffer, every load a register's clock pin
+proc rc_leaf_nets {block} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set driver [rc_driver $net]
+        if {$driver eq "" || ![rc_is_tree_cell [$driver getInst]]} continue
+        set loads 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [rc_is_tree_cell $inst] || ![$iterm isClocked]} { set leaf 0 }
+            incr loads
+        }
+        if {$leaf && $loads} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc rc_move_far_registers {block} {
+    set dbu [$block getDefUnits]
+    set boxes [rc_row_boxes $block]
+    set leaves [rc_leaf_nets $block]
+    foreach net $leaves {
+        set name [$net getName]
+        set head($name) [[rc_tree_head $net] getName]
+        set place($name) [rc_point [rc_driver $net]]
+    }
+    set moved 0
+    set kept 0
+    foreach net $leaves {
+        set name [$net getName]
+        lassign $place($name) dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [rc_point $iterm] sx sy
+            if {![rc_across $boxes $dx $dy $sx $sy]} continue
+            set best ""
+            set best_distance [expr {$::route_clock_leaf_reach * $dbu}]
+            foreach other $leaves {
+                set other_name [$other getName]
+                if {$other eq $net || $head($other_name) ne $head($name)} continue
+                if {[llength [$other getITerms]] - 1 >= $::route_clock_leaf_fanout} continue
+                lassign $place($other_name) ox oy
+                set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+                if {$distance < $best_distance && ![rc_across $boxes $ox $oy $sx $sy]} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            set inst [$iterm getInst]
+            if {$best eq ""} {
+                puts "route_clocks: [$inst getName] stays across a RAM row from its leaf $name; no leaf of its tree\
+                    with room stands within [format %.0f $::route_clock_leaf_reach] um on its side"
+                incr kept
+                continue
+            }
+            # the tree stage holds its nets; the hold is lifted for the move alone
+            set held [list [$net isDoNotTouch] [$best isDoNotTouch]]
+            $net setDoNotTouch 0
+            $best setDoNotTouch 0
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$inst findITerm $pin] connect $best
+            $net setDoNotTouch [lindex $held 0]
+            $best setDoNotTouch [lindex $held 1]
+            puts [format "route_clocks: %s moved from leaf %s to leaf %s, %.1f um from its buffer" [$inst getName] \
+                $name [$best getName] [expr {$best_distance / double($dbu)}]]
+            incr moved
+        }
+    }
+    puts "route_clocks: $moved registers moved to a leaf on their side of the RAM rows, $kept stay across"
+}
+
+set route_clock_block [ord::get_db_block]
+rc_root_over_pin $route_clock_block $route_clock_port
+# the cells that the root buffer now overlaps make way; the tree's other cells stand FIRM
+detailed_placement
+check_placement
+rc_move_far_registers $route_clock_block
