@@ -3,18 +3,22 @@
 # the gaps, and a clock net that loses its gap goes round an end of the row, over 2 mm. In the first layout of 1.5
 # the core clock's root net went round the west end of the south row (3,639 um), and a leaf net with one register
 # across the row from its buffer went round too (3,433 um), so that the tree's insertion came to 3.97 ns at slow.
-# Two steps keep the tree's crossings few and short:
+# The tree builder places its buffers on straight wires, so that a match FIFO slot whose registers lie on both sides
+# of the north row had its tree cross the row at three levels. Two steps keep the tree's crossings few and short:
 #  - The core clock's pin faces a gap of the south row. Its root buffer is moved to the row straight above the pin,
 #    just past the RAM row, so that the root net runs straight up through the gap, the shortest way it has.
-#  - A register that stands across a RAM row from its leaf buffer is moved to the nearest leaf of its own tree, with
-#    room under the libraries' fanout limit, whose buffer stands on the register's side of every row.
+#  - A load that stands across a RAM row from the buffer that drives it (a register's or a clock gate's clock pin,
+#    or a tree buffer's input) is moved to the nearest net of its own tree and depth, with room under the libraries'
+#    fanout limit, whose driver stands on the load's side of every row. The tree keeps its depth.
 # Each step prints what it did. The bounds of the tool hook then hold every clock net near its length.
 
 set route_clock_port clk_core
-# RAMs count as a row over a pin or a register within this reach of their sides
+# a RAM stands between two points within this reach of its sides
 set route_clock_row_reach 60.0
-# a register moves to a leaf buffer no further than this
+# a register or clock gate moves to a net whose driver stands no further than this, a tree buffer no further than
+# the second
 set route_clock_leaf_reach 100.0
+set route_clock_buffer_reach 400.0
 set route_clock_leaf_fanout 8
 
 proc rc_point {term} {
@@ -190,79 +194,93 @@ proc rc_root_over_pin {block port_name} {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {($x + $offset - $px) / double($dbu)}]]
 }
 
-# leaf nets: driven by a tree buffer, every load a register's clock pin
-proc rc_leaf_nets {block} {
-    set leaves {}
+# depth of a tree net: the tree cells between the head of its tree and its driver
+proc rc_depth {net} {
+    set depth 0
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [rc_driver $net]
+        if {$driver eq "" || ![rc_is_tree_cell [$driver getInst]]} { return $depth }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} { return $depth }
+        set net $input
+        incr depth
+    }
+    error "route_clocks: the tree above [$net getName] is deeper than 64 levels"
+}
+
+# Loads across a RAM row from their driver. A register's clock pin, a clock gate's or a tree buffer's input that
+# stands across a row from the buffer that drives it moves to the nearest net of the same tree and depth whose
+# buffer stands on its side of every row and drives fewer than the fanout limit, so that the tree keeps its depth
+# and the net no longer crosses the row. Nets are taken from the top of each tree down.
+proc rc_move_far_loads {block} {
+    set dbu [$block getDefUnits]
+    set boxes [rc_row_boxes $block]
+    set nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
         set driver [rc_driver $net]
         if {$driver eq "" || ![rc_is_tree_cell [$driver getInst]]} continue
-        set loads 0
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $driver} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] || [rc_is_tree_cell $inst] || ![$iterm isClocked]} { set leaf 0 }
-            incr loads
-        }
-        if {$leaf && $loads} { lappend leaves $net }
-    }
-    return $leaves
-}
-
-proc rc_move_far_registers {block} {
-    set dbu [$block getDefUnits]
-    set boxes [rc_row_boxes $block]
-    set leaves [rc_leaf_nets $block]
-    foreach net $leaves {
         set name [$net getName]
         set head($name) [[rc_tree_head $net] getName]
-        set place($name) [rc_point [rc_driver $net]]
+        set depth($name) [rc_depth $net]
+        set place($name) [rc_point $driver]
+        lappend nets [list $depth($name) $name $net]
     }
-    set moved 0
+    set moved_registers 0
+    set moved_buffers 0
     set kept 0
-    foreach net $leaves {
-        set name [$net getName]
+    foreach entry [lsort -integer -index 0 $nets] {
+        lassign $entry level name net
         lassign $place($name) dx dy
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set buffer [rc_is_tree_cell $inst]
+            if {!$buffer && ![$iterm isClocked]} continue
             lassign [rc_point $iterm] sx sy
             if {![rc_across $boxes $dx $dy $sx $sy]} continue
+            set reach [expr {($buffer ? $::route_clock_buffer_reach : $::route_clock_leaf_reach) * $dbu}]
             set best ""
-            set best_distance [expr {$::route_clock_leaf_reach * $dbu}]
-            foreach other $leaves {
-                set other_name [$other getName]
-                if {$other eq $net || $head($other_name) ne $head($name)} continue
-                if {[llength [$other getITerms]] - 1 >= $::route_clock_leaf_fanout} continue
+            set best_distance $reach
+            foreach other $nets {
+                lassign $other other_level other_name other_net
+                if {$other_level != $level || $other_name eq $name || $head($other_name) ne $head($name)} continue
+                if {[llength [$other_net getITerms]] - 1 >= $::route_clock_leaf_fanout} continue
                 lassign $place($other_name) ox oy
                 set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
                 if {$distance < $best_distance && ![rc_across $boxes $ox $oy $sx $sy]} {
-                    set best $other
+                    set best $other_net
                     set best_distance $distance
                 }
             }
-            set inst [$iterm getInst]
             if {$best eq ""} {
-                puts "route_clocks: [$inst getName] stays across a RAM row from its leaf $name; no leaf of its tree\
-                    with room stands within [format %.0f $::route_clock_leaf_reach] um on its side"
+                puts "route_clocks: [$inst getName] stays across a RAM row from the driver of $name; no net of its\
+                    tree and depth with room has its driver within [format %.0f [expr {$reach / $dbu}]] um on its side"
                 incr kept
                 continue
             }
             # the tree stage holds its nets; the hold is lifted for the move alone
-            set held [list [$net isDoNotTouch] [$best isDoNotTouch]]
+            set held [list [$net isDoNotTouch] [$best isDoNotTouch] [$inst isDoNotTouch]]
             $net setDoNotTouch 0
             $best setDoNotTouch 0
+            $inst setDoNotTouch 0
             set pin [[$iterm getMTerm] getName]
             $iterm disconnect
             [$inst findITerm $pin] connect $best
             $net setDoNotTouch [lindex $held 0]
             $best setDoNotTouch [lindex $held 1]
-            puts [format "route_clocks: %s moved from leaf %s to leaf %s, %.1f um from its buffer" [$inst getName] \
-                $name [$best getName] [expr {$best_distance / double($dbu)}]]
-            incr moved
+            $inst setDoNotTouch [lindex $held 2]
+            puts [format "route_clocks: %s moved from %s to %s, %.1f um from its driver" [$inst getName] $name \
+                [$best getName] [expr {$best_distance / double($dbu)}]]
+            if {$buffer} { incr moved_buffers } else { incr moved_registers }
         }
     }
-    puts "route_clocks: $moved registers moved to a leaf on their side of the RAM rows, $kept stay across"
+    puts "route_clocks: $moved_buffers tree buffers and $moved_registers registers or clock gates moved to a net\
+        on their side of the RAM rows, $kept stay across"
 }
 
 set route_clock_block [ord::get_db_block]
@@ -270,4 +288,4 @@ rc_root_over_pin $route_clock_block $route_clock_port
 # the cells that the root buffer now overlaps make way; the tree's other cells stand FIRM
 detailed_placement
 check_placement
-rc_move_far_registers $route_clock_block
+rc_move_far_loads $route_clock_block
