@@ -77,6 +77,8 @@ export CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR HANDOFF_DIR
 # ECO_SCRIPT names its script: the frozen flow's own, or that of a later release.
 ECO ?= 0
 ECO_SCRIPT ?= flow/eco.tcl
+# files that the ECO script reads besides the flow's
+ECO_INPUTS ?=
 # ROUTE_CLOCKS_SCRIPT names a later release's own clock steps, which the route stage sources before its first global
 # route (tool hook route_clocks); the frozen flow has none.
 ROUTE_CLOCKS_SCRIPT ?=
@@ -108,7 +110,8 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 	$(PLACE_AND_ROUTE) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || (tail -n 30 $(ROUTE_DIR)/route.log; rm -f $@; false)
 
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/$(TOP).odb
-	@$(STAMP) $@ $(ROUTE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) $(ECO_SCRIPT) scripts/spef_scale.py
+	@$(STAMP) $@ $(ROUTE_DIR)/inputs.sha $(SDC_FILES) $(TOOL_FILES) $(LAYOUT_SCRIPTS) $(ECO_SCRIPT) scripts/spef_scale.py \
+	    $(ECO_INPUTS)
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	PYTHON=$(PYTHON) $(PLACE_AND_ROUTE) $(ECO_SCRIPT) > $(ECO_DIR)/eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/eco.log; rm -f $@; false)

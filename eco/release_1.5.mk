@@ -34,7 +34,7 @@ REL15_RTL = $(addprefix $(REL15_SRC)/,$(RTL_FILES))
 REL15_FLOW_DIR := $(REL15_DIR)/flow
 REL15_FLOW = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD_DIR=$(REL15_FLOW_DIR) RTL_FILES="$(REL15_RTL)" \
     NETLIST=$(REL15_FLOW_DIR)/synth/$(TOP).v FLOORPLAN_SCRIPT=eco/floorplan_1.4.tcl ECO=1 \
-    ECO_SCRIPT=eco/repair_1.5.tcl ROUTE_CLOCKS_SCRIPT=eco/route_clocks_1.5.tcl
+    ECO_SCRIPT=eco/repair_1.5.tcl ECO_INPUTS=eco/detour_points.py ROUTE_CLOCKS_SCRIPT=eco/route_clocks_1.5.tcl
 
 .PHONY: rel15-synth rel15-place rel15-route rel15-flow
 rel15-synth: rel15-sources

@@ -45,19 +45,22 @@ set_mode func
 
 # slew: the driving buffer of each net over the limit takes the strongest size
 set area_before [design_cell_area $block]
-report_check_types -max_slew -violators > $out/slew_before.txt
-set file [open $out/slew_before.txt]
-set drivers {}
-foreach line [split [read $file] \n] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
-        if {[get_property $pin direction] eq "output"} {
-            lappend drivers [get_property [get_property $pin instance] full_name]
+proc slew_drivers {report} {
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set drivers {}
+    foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend drivers [get_property [get_property $pin instance] full_name]
+            }
         }
     }
+    close $file
+    lsort -unique $drivers
 }
-close $file
-foreach name [lsort -unique $drivers] {
+foreach name [slew_drivers $out/slew_before.txt] {
     set master [get_property [get_cells $name] ref_name]
     if {![string match sg13g2_buf_* $master]} {
         error "eco: $name ($master) drives a net over the slew limit and is no buffer"
@@ -66,7 +69,30 @@ foreach name [lsort -unique $drivers] {
     replace_cell $name $eco_strongest_buffer
 }
 
+# A net that a RAM row sends round its end, 3 mm and more, keeps its slew over the limit behind the strongest
+# driver. It gets a buffer of that size halfway along its routed wire (eco/detour_points.py), so that each half
+# carries half the wire; the buffer stands beside the row's end, where the wire runs.
 global_route -start_incremental
+set detoured {}
+foreach name [slew_drivers $out/slew_resized.txt] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin direction] eq "output"} {
+            lappend detoured [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+}
+if {[llength $detoured]} {
+    set odb_names [lmap name $detoured {[sta::sta_to_db_net [get_nets $name]] getName}]
+    exec $::env(PYTHON) eco/detour_points.py $::env(ROUTE_DIR)/$::env(TOP).def $out/detour_points.txt {*}$odb_names
+    set file [open $out/detour_points.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line net length x y
+        insert_buffer -buffer_cell $eco_strongest_buffer -net [get_nets [string map {\\ {}} $net]] \
+            -location [list $x $y] -buffer_name detour -net_name detour
+        puts [format "eco: %s, %.0f um of wire, buffered halfway at (%.1f, %.1f)" $net $length $x $y]
+    }
+    close $file
+}
 if {[worst max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_pin_swap
