@@ -19,6 +19,8 @@ set route_clock_row_reach 60.0
 # the second
 set route_clock_leaf_reach 100.0
 set route_clock_buffer_reach 400.0
+# each step of a chain of register moves that makes room for a far register, and a move one level up, reaches this far
+set route_clock_chain_reach 200.0
 set route_clock_leaf_fanout 8
 
 proc rc_point {term} {
@@ -211,6 +213,103 @@ proc rc_depth {net} {
     error "route_clocks: the tree above [$net getName] is deeper than 64 levels"
 }
 
+proc rc_same_side {boxes a b} {
+    expr {![rc_across $boxes {*}$a {*}$b]}
+}
+
+proc rc_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# one load from one net to another; the tree stage holds its nets and cells, and the hold is lifted for the move alone
+proc rc_reconnect {iterm from to} {
+    set inst [$iterm getInst]
+    set held [list [$from isDoNotTouch] [$to isDoNotTouch] [$inst isDoNotTouch]]
+    $from setDoNotTouch 0
+    $to setDoNotTouch 0
+    $inst setDoNotTouch 0
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $to
+    $from setDoNotTouch [lindex $held 0]
+    $to setDoNotTouch [lindex $held 1]
+    $inst setDoNotTouch [lindex $held 2]
+}
+
+# A chain of moves for a register whose nearby nets of its tree and depth on its side are all full: a search from
+# those nets, each step a register of one net that stands within reach of the next net's driver on the same side,
+# ends at a net with room. It returns the moves in the order they are made (pin, from net, to net ...), from the net
+# with room back to the far register's own move, so that each net has room when a load comes; or nothing.
+proc rc_chain {iterm boxes nets head_name depth_name place_name} {
+    upvar 1 $head_name head $depth_name depth $place_name place
+    set dbu [[[$iterm getInst] getBlock] getDefUnits]
+    set reach [expr {$::route_clock_chain_reach * $dbu}]
+    set from [$iterm getNet]
+    set tree $head([$from getName])
+    set level $depth([$from getName])
+    set point [rc_point $iterm]
+    set peers {}
+    foreach entry $nets {
+        lassign $entry other_level other_name other_net
+        if {$other_level != $level || $head($other_name) ne $tree || $other_net eq $from} continue
+        lappend peers $other_net
+    }
+    # first nets: full, within reach of the far register, on its side
+    set queue {}
+    foreach peer $peers {
+        set p $place([$peer getName])
+        if {[rc_distance $p $point] <= $reach && [rc_same_side $boxes $p $point]} {
+            lappend queue $peer
+            set came([$peer getName]) [list $iterm $from]
+        }
+    }
+    set visited [llength $queue]
+    while {[llength $queue] && $visited < 64} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set net_place $place([$net getName])
+        if {[llength [$net getITerms]] - 1 < $::route_clock_leaf_fanout} {
+            # room: unwind the chain, far register first
+            set moves {}
+            set to $net
+            while {1} {
+                lassign $came([$to getName]) step_iterm step_from
+                set moves [linsert $moves 0 $step_iterm $step_from $to]
+                if {$step_iterm eq $iterm} break
+                set to $step_from
+            }
+            # the moves are made from the end of the chain back, so that each net has room when a load comes
+            set ordered {}
+            for {set i [expr {[llength $moves] - 3}]} {$i >= 0} {incr i -3} {
+                lappend ordered {*}[lrange $moves $i [expr {$i + 2}]]
+            }
+            return $ordered
+        }
+        foreach peer $peers {
+            if {[info exists came([$peer getName])]} continue
+            set p $place([$peer getName])
+            if {![rc_same_side $boxes $p $net_place]} continue
+            # the register of this net nearest the peer's driver, on the same side and within reach
+            set best ""
+            set best_distance $reach
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] || ![$load isClocked] || [rc_is_tree_cell [$load getInst]]} continue
+                set lp [rc_point $load]
+                set distance [rc_distance $p $lp]
+                if {$distance <= $best_distance && [rc_same_side $boxes $p $lp]} {
+                    set best $load
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            set came([$peer getName]) [list $best $net]
+            lappend queue $peer
+            incr visited
+        }
+    }
+    return {}
+}
+
 # Loads across a RAM row from their driver. A register's clock pin, a clock gate's or a tree buffer's input that
 # stands across a row from the buffer that drives it moves to the nearest net of the same tree and depth whose
 # buffer stands on its side of every row and drives fewer than the fanout limit, so that the tree keeps its depth
@@ -257,23 +356,55 @@ proc rc_move_far_loads {block} {
                     set best_distance $distance
                 }
             }
+            if {$best eq "" && !$buffer} {
+                # every net of its tree and depth near it on its side is full: a register of one of them moves on
+                # to the next such net, and so on, until one has room
+                set chain [rc_chain $iterm $boxes $nets head depth place]
+                if {[llength $chain]} {
+                    foreach {step_iterm step_from step_to} $chain {
+                        rc_reconnect $step_iterm $step_from $step_to
+                    }
+                    # the far register's own move comes last
+                    set best [lindex $chain end]
+                    set best_distance [rc_distance $place([$best getName]) [rc_point $iterm]]
+                    puts [format "route_clocks: %d registers of %s's tree moved on by one net to make room" \
+                        [expr {[llength $chain] / 3 - 1}] [$inst getName]]
+                    puts [format "route_clocks: %s moved from %s to %s, %.1f um from its driver" [$inst getName] \
+                        $name [$best getName] [expr {$best_distance / double($dbu)}]]
+                    incr moved_registers
+                    continue
+                }
+            }
+            if {$best eq "" && !$buffer} {
+                # with no room on its side at its depth at all, a register takes a net one level up on its side, a
+                # leaf buffer's delay early, rather than a wire round the row
+                set best_distance [expr {$::route_clock_chain_reach * $dbu}]
+                foreach other $nets {
+                    lassign $other other_level other_name other_net
+                    if {$other_level != $level - 1 || $head($other_name) ne $head($name)} continue
+                    if {[llength [$other_net getITerms]] - 1 >= $::route_clock_leaf_fanout} continue
+                    lassign $place($other_name) ox oy
+                    set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+                    if {$distance < $best_distance && ![rc_across $boxes $ox $oy $sx $sy]} {
+                        set best $other_net
+                        set best_distance $distance
+                    }
+                }
+                if {$best ne ""} {
+                    rc_reconnect $iterm $net $best
+                    puts [format "route_clocks: %s moved from %s one level up to %s, %.1f um from its driver" \
+                        [$inst getName] $name [$best getName] [expr {$best_distance / double($dbu)}]]
+                    incr moved_registers
+                    continue
+                }
+            }
             if {$best eq ""} {
                 puts "route_clocks: [$inst getName] stays across a RAM row from the driver of $name; no net of its\
                     tree and depth with room has its driver within [format %.0f [expr {$reach / $dbu}]] um on its side"
                 incr kept
                 continue
             }
-            # the tree stage holds its nets; the hold is lifted for the move alone
-            set held [list [$net isDoNotTouch] [$best isDoNotTouch] [$inst isDoNotTouch]]
-            $net setDoNotTouch 0
-            $best setDoNotTouch 0
-            $inst setDoNotTouch 0
-            set pin [[$iterm getMTerm] getName]
-            $iterm disconnect
-            [$inst findITerm $pin] connect $best
-            $net setDoNotTouch [lindex $held 0]
-            $best setDoNotTouch [lindex $held 1]
-            $inst setDoNotTouch [lindex $held 2]
+            rc_reconnect $iterm $net $best
             puts [format "route_clocks: %s moved from %s to %s, %.1f um from its driver" [$inst getName] $name \
                 [$best getName] [expr {$best_distance / double($dbu)}]]
             if {$buffer} { incr moved_buffers } else { incr moved_registers }
