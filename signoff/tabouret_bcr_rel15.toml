@@ -25,16 +25,15 @@ built = "build/rel15/gate/final/scan_chains.def"
 start = "build/rel15/flow/final/tabouret_bcr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
-reason = "The comparison takes each of the 294 spare flops for an added register and an added flop of the clock tree, although its clock pin and reset are tied and it holds no state of the function. Every other cell is held to logic and to the clock tree."
+reason = "The comparison takes each of the 286 spare flops for an added register and an added flop of the clock tree, although its clock pin and reset are tied and it holds no state of the function. Every other cell is held to logic and to the clock tree."
 
-# The provision's size: the clusters of 19 cells (two spare flops, twelve gates, a delay cell, a buffer and five ties)
-# that release 1.2's plan (eco/spare_sites.py) finds room for in the flow's layout, placed in free sites with no cell of
-# the flow's layout moved or resized. The plan found 146 in the layout of 1.1 and finds 147 in that of 1.5 (2,793
-# cells). Only the tie nets are new, and detailed routing moves about as many neighbours where the new cells' pins and
-# wires touch them.
+# The provision's size: at most 146 clusters of 19 cells (two spare flops, twelve gates, a delay cell, a buffer and five
+# ties), placed in free sites with no cell of the flow's layout moved or resized; the layout of 1.5 takes 143 clusters,
+# 2,717 cells. Only the tie nets are new, and detailed routing moves about as many neighbours where the new cells' pins
+# and wires touch them.
 [[goal]]
 figure = "cells_added"
-max = 2793
+max = 2774
 
 [[goal]]
 figure = "cells_removed"
