@@ -7,7 +7,7 @@ Its outline was fixed at RTL freeze at 3,973.92 x 2,044.98 um (8.127 mm2).
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its supply grid, and leaves TopMetal2 to the chip.
 The ports and registers are specified in the interface document, and the floorplan, clocking and grid in the physical design document.
 
-The figures below are those of release 1.5, from its release run signoff-17 (``make signoff`` on a clean checkout of commit 9bc7e16), whose sign-off failed on the clock pin slew and on a changed locked file, and from the project's steps in that run, unless a section names another run (Open items).
+The figures below are those of release 1.5, from its release run signoff-18 (``make signoff`` on a clean checkout of commit f9590e2, SIGNOFF PASS), and from the project's steps in that run, unless a section names another run.
 Releases 1.1 to 1.3 were changes made on the layout of release 1.0, and 1.4 and 1.5 are each laid out afresh; what each changes for the chip is given in a section of its own.
 
 Clocks
@@ -43,8 +43,8 @@ Clock insertion
 The table gives the arrival of ``clk_core`` at the register clock pins and at the 72 RAM clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of the 18 RAMs), counted from the ``clk_core`` pin, on the layout of release 1.5.
 It comes from the clock check (``make rel15-check-clocks``), which reads the block's extraction scaled to each corner as the sign-off and the hand-off views do (1.12 at slow, 0.88 at fast), and takes each arrival midway between its early and late value.
 The check's table gives each of these columns.
-In shift and capture the registers include the 111 fabric registers and lockup latches, which then take ``clk_core`` through the fabric clock mux, and every mode gives the same figures.
-In release 1.5 the latest register at slow, a read capture flop of lane 3's attribute RAM, arrives at 3.968 ns, over the 3.0 ns that the tree is built for, and the skew of 0.677 ns is over 0.6 ns; both stand open (Open items).
+In shift and capture the registers include the 111 fabric registers and lockup latches, which then take ``clk_core`` through the fabric clock mux, and every mode gives the same figures within 1 ps.
+In release 1.5 the latest register at slow arrives at 2.438 ns, within the 3.0 ns that the tree is built for, and the skew is 0.508 ns, within 0.6 ns.
 
 .. list-table:: ``clk_core`` arrival, release 1.5 (ns)
    :header-rows: 1
@@ -57,30 +57,30 @@ In release 1.5 the latest register at slow, a read capture flop of lane 3's attr
      - RAM pins, latest
      - Skew
    * - slow
-     - 3.291
-     - 3.421
-     - 3.968
-     - 2.882
-     - 3.162
-     - 0.677
+     - 1.930
+     - 2.093
+     - 2.438
+     - 1.552
+     - 1.843
+     - 0.508
    * - typical
-     - 2.331
-     - 2.430
-     - 2.874
-     - 2.079
-     - 2.283
-     - 0.544
+     - 1.234
+     - 1.336
+     - 1.623
+     - 0.985
+     - 1.190
+     - 0.389
    * - fast
-     - 1.729
-     - 1.810
-     - 2.180
-     - 1.569
-     - 1.727
-     - 0.451
+     - 0.816
+     - 0.897
+     - 1.155
+     - 0.657
+     - 0.811
+     - 0.340
 
 Sign-off reports the mean arrival at the register clock pins of each clock, with its own extraction.
 
-.. list-table:: Mean clock arrival at the port registers, signoff-17 (ns)
+.. list-table:: Mean clock arrival at the port registers, signoff-18 (ns)
    :header-rows: 1
 
    * - Clock
@@ -88,13 +88,13 @@ Sign-off reports the mean arrival at the register clock pins of each clock, with
      - typical
      - fast
    * - ``clk_core``, every mode
-     - 3.421
-     - 2.430
-     - 1.810
+     - 2.093
+     - 1.336
+     - 0.897
    * - ``hclk``, func and bist
-     - 0.861
-     - 0.546
-     - 0.369
+     - 0.862
+     - 0.547
+     - 0.370
    * - ``tck``, every mode
      - 0.721
      - 0.458
@@ -118,16 +118,16 @@ As built, the RAM pins meet this in all four modes with these figures, which are
      - Ahead of the register mean
      - In the feed's aim
    * - slow
-     - 0.310 to 0.530
-     - 0.259 to 0.539
-     - 60 of 72 pins
+     - 0.262 to 0.536
+     - 0.251 to 0.542
+     - 64 of 72 pins
    * - typical
-     - 0.179 to 0.330
+     - 0.152 to 0.325
      - 0.147 to 0.351
      - 
    * - fast
-     - 0.103 to 0.213
-     - 0.083 to 0.241
+     - 0.087 to 0.203
+     - 0.085 to 0.240
      - 
 
 The advance lies inside the block and needs nothing from the chip.
@@ -226,9 +226,9 @@ Each rail has five tap pins on each of the north and south edges, ten a rail, on
 A tap pin is 10 x 10 um, and the tap centres lie at 0.1, 0.3, 0.5, 0.7 and 0.9 of the core width.
 The chip reaches the taps from its TopMetal2 straps through TopVia2.
 
-The currents are those of the sign-off drop analysis (signoff-17) at the workload run's power, 138.3 mW at the typical corner, summed over the grid segments that leave each tap.
-A rail carries 115.3 mA in all.
-The power check (``make rel15-check-power`` in signoff-17) finds the workload heavier than the self-test, at 137.4 mW against 125.6 mW, so these currents stand for the heavier workload without scaling.
+The currents are those of the sign-off drop analysis (signoff-18) at the workload run's power, 137.6 mW at the typical corner, summed over the grid segments that leave each tap.
+A rail carries 114.7 mA in all.
+The power check (``make rel15-check-power`` in signoff-18) finds the workload heavier than the self-test, at 136.7 mW against 124.9 mW, so these currents stand for the heavier workload without scaling.
 The last column is 1.25 times the current, the margin at which the grid is judged.
 
 .. list-table::
@@ -244,19 +244,19 @@ The last column is 1.25 times the current, the margin at which the grid is judge
      - south
      - 2.02 to 12.02
      - 405.455
-     - 13.0
-     - 16.3
+     - 12.9
+     - 16.2
    * - ``VSS``
      - south
      - 2.02 to 12.02
      - 1,196.210
-     - 13.3
-     - 16.6
+     - 13.1
+     - 16.4
    * - ``VSS``
      - south
      - 2.02 to 12.02
      - 1,986.960
-     - 13.0
+     - 12.9
      - 16.2
    * - ``VSS``
      - south
@@ -268,26 +268,26 @@ The last column is 1.25 times the current, the margin at which the grid is judge
      - south
      - 2.02 to 12.02
      - 3,568.465
-     - 7.7
+     - 7.6
      - 9.6
    * - ``VDD``
      - south
      - 18.02 to 28.02
      - 405.455
-     - 12.8
-     - 16.0
+     - 12.7
+     - 15.9
    * - ``VDD``
      - south
      - 18.02 to 28.02
      - 1,196.210
-     - 13.9
-     - 17.3
+     - 13.7
+     - 17.2
    * - ``VDD``
      - south
      - 18.02 to 28.02
      - 1,986.960
-     - 13.0
-     - 16.2
+     - 12.9
+     - 16.1
    * - ``VDD``
      - south
      - 18.02 to 28.02
@@ -305,18 +305,18 @@ The last column is 1.25 times the current, the margin at which the grid is judge
      - 2,016.96 to 2,026.96
      - 405.455
      - 12.2
-     - 15.3
+     - 15.2
    * - ``VDD``
      - north
      - 2,016.96 to 2,026.96
      - 1,196.210
-     - 13.4
-     - 16.8
+     - 13.3
+     - 16.6
    * - ``VDD``
      - north
      - 2,016.96 to 2,026.96
      - 1,986.960
-     - 13.1
+     - 13.0
      - 16.3
    * - ``VDD``
      - north
@@ -334,25 +334,25 @@ The last column is 1.25 times the current, the margin at which the grid is judge
      - north
      - 2,032.96 to 2,042.96
      - 405.455
-     - 12.6
-     - 15.7
+     - 12.5
+     - 15.6
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 1,196.210
-     - 12.9
-     - 16.1
+     - 12.8
+     - 15.9
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 1,986.960
-     - 13.1
-     - 16.4
+     - 13.0
+     - 16.3
    * - ``VSS``
      - north
      - 2,032.96 to 2,042.96
      - 2,777.710
-     - 11.0
+     - 10.9
      - 13.7
    * - ``VSS``
      - north
@@ -376,13 +376,13 @@ The block's share is its own drop from the taps inward, which sign-off measured 
    :header-rows: 1
 
    * - Rail
-     - Block's drop at the workload, signoff-17
+     - Block's drop at the workload, signoff-18
      - Block's drop at 1.25 times
      - Left to the chip up to the taps, at 1.25 times
    * - ``VDD``
-     - 5.83 mV (0.486%)
-     - 7.29 mV (0.607%)
-     - 16.7 mV (1.39%)
+     - 5.60 mV (0.467%)
+     - 7.00 mV (0.583%)
+     - 17.0 mV (1.42%)
    * - ``VSS``
      - 6.42 mV (0.535%)
      - 8.03 mV (0.669%)
@@ -390,7 +390,7 @@ The block's share is its own drop from the taps inward, which sign-off measured 
 
 The last column is what the chip's grid may drop from its supply up to the taps, with the taps carrying 1.25 times the currents above.
 The taps of a rail should see the same drop, because the block's figures assume one potential at all ten.
-The power check also finds the busiest grid segment at 63% of its DC current limit on ``VDD`` and 76% on ``VSS``, at 1.25 times the current, where 70% is the bar. The ``VSS`` segment is a 0.44 um Metal1 rail beside the south RAM row at (1177.15, 381.78), which stands open (``rel15-check-power`` in ``signoff/pending``).
+The power check also finds the busiest grid segment at 52% of its DC current limit on ``VDD`` and 56% on ``VSS``, at 1.25 times the current, where 70% is the bar; both are 0.44 um Metal1 rails beside a RAM row's gap.
 
 Test access
 -----------
@@ -449,7 +449,7 @@ Views
 
    * - View
      - Read back by
-     - Result on the hand-off of rel15-4, against the timing of signoff-17
+     - Result on the hand-off of rel15-6, against the timing of signoff-18
    * - GDS
      - ``scripts/check_gds.py``
      - one top cell, outline equal to the die, no TopMetal2 layer, every cell defined, the same file as sign-off reads
@@ -458,7 +458,7 @@ Views
      - CLASS BLOCK, SIZE 3973.92 BY 2044.98, all 759 signal pins on the edge, layer and place of the pin order and the netlist's ports, ten tap pins a rail where the grid puts them, obstructions over the die on Metal1 to Metal5 and TopMetal1
    * - SDC and SPEF
      - ``scripts/check_sdc.tcl`` in OpenSTA
-     - no name that matches nothing, and sign-off's worst setup and hold slack within 2.5 ps in every mode at every corner (tolerance 5 ps)
+     - no name that matches nothing, and sign-off's worst setup and hold slack within 4.6 ps in every mode at every corner (tolerance 5 ps)
    * - folder
      - ``scripts/check_portable.py``
      - the fourteen views, the spare map and two stamps, with no machine path
@@ -472,7 +472,7 @@ Each model is compared with the flat routed block at its corner, both timed in O
 The comparison takes the worst port of each interface for input setup and hold and for the output's latest and earliest arrival.
 A model may give at most 3 ps more slack than the flat block, since that would hide a miss at the chip, and at most 50 ps less.
 
-.. list-table:: Model less flat slack on the hand-off of rel15-4, timed against signoff-17 (ps)
+.. list-table:: Model less flat slack on the hand-off of rel15-6, timed against signoff-18 (ps)
    :header-rows: 1
 
    * - Interface
@@ -482,46 +482,46 @@ A model may give at most 3 ps more slack than the flat block, since that would h
      - typical
    * - west
      - input setup, hold
-     - -1.0, -0.1
-     - -0.5, -0.2
-     - 0.0, -0.5
+     - +0.8, -0.4
+     - -0.1, +0.3
+     - +0.8, -0.9
    * - west
      - output latest, earliest
-     - -2.9, -1.5
-     - -0.1, -0.6
-     - -2.3, -1.2
+     - -8.3, +0.3
+     - -2.0, 0.0
+     - -4.1, +0.5
    * - east
      - input setup, hold
-     - -0.1, -0.7
+     - -1.4, -0.5
      - -0.1, -0.2
-     - -0.3, -0.6
+     - +0.3, -0.8
    * - east
      - output latest, earliest
-     - -3.3, -1.5
-     - -1.3, -0.8
-     - -2.0, -1.5
+     - -5.0, -0.8
+     - -0.1, 0.0
+     - -1.1, -0.3
    * - AHB-Lite
      - input setup, hold
-     - -0.2, +0.2
-     - 0.0, 0.0
-     - -0.8, 0.0
+     - -1.1, -6.3
+     - -0.4, 0.0
+     - -0.9, -1.5
    * - AHB-Lite
      - output latest, earliest
-     - -0.2, -0.1
-     - 0.0, 0.0
-     - -0.2, -0.2
+     - -0.4, -0.3
+     - -0.2, 0.0
+     - +0.1, -0.3
    * - TAP
      - input setup, hold
-     - -1.0, -0.2
-     - 0.0, -0.1
+     - -1.2, -0.2
+     - +0.2, -0.1
      - +0.2, -0.2
    * - TAP
      - ``tdo`` latest, earliest
-     - -1.3, -0.9
+     - -0.1, -0.9
      - +0.8, -1.1
      - +0.6, -1.0
 
-Over every port the model is at most 1.4 ps more optimistic than the flat block, on ``tr_data[1]`` at slow, and at most 8.2 ps more pessimistic, on the hold of ``hwdata[2]`` at slow.
+Over every port the model is at most 1.5 ps more optimistic than the flat block, on the setup of ``tr_data[505]`` at slow, and at most 8.3 ps more pessimistic, on the latest output ``tr_ready[3]`` at slow.
 The models' clock-to-output arcs carry no derate, so the chip applies its own 5% derate to them, while the setup and hold arcs already hold the block's derates.
 ``haddr[1:0]`` and ``htrans[0]`` reach nothing inside and have no arc, and the resets have no arc, because their bounds do not follow the clock latency.
 
@@ -531,19 +531,15 @@ No model is written for shift and capture: the chip times scan from the netlist,
 Open items
 ----------
 
-1. Cell density by region at placement is 0.726, 0.721, 0.718 and 0.705 in the lane 3 address, lane 3 start-time, lane 2 start-time and lane 1 address thirds of release 1.5, spares included, against the 0.70 bar (``make rel15-check-density``).
+1. Cell density by region at placement is 0.728, 0.721, 0.714 and 0.705 in the lane 3 address, lane 3 start-time, lane 2 start-time and lane 1 address thirds of release 1.5, spares included, against the 0.70 bar (``make rel15-check-density``).
    It stands in ``signoff/pending`` under ``rel15-check-density``, as the three regions of 1.0 over the bar stand under ``check-density``.
-   The routed layout of 1.0 met timing, hold, the clock limits and sign-off with it (run record Cell density by region); that of 1.5 does not, as items 5 to 7 say.
+   The routed layout of 1.0 met timing, hold, the clock limits and sign-off with it (run record Cell density by region), and so does that of 1.5 (signoff-18).
 2. Mutants of sign-off's mutation check survive because no test at the ports under the interface's rules shows them (run record Surviving mutants).
-   The mutation check itself passes (28 of 30 and 19 of 20 in signoff-17).
+   The mutation check itself passes (28 of 30 and 19 of 20 in signoff-18).
 3. The scan enable tree is not timed by the mode constraints.
-   The test procedure changes ``scan_en`` only with every clock stopped, and ``make rel15-check-scan-enable`` holds the tree's longest delay, 13.218 ns at slow on the slow corner's parasitics, to 20 ns (Test logic, Shift and capture).
+   The test procedure changes ``scan_en`` only with every clock stopped, and ``make rel15-check-scan-enable`` holds the tree's longest delay, 11.029 ns at slow on the slow corner's parasitics, to 20 ns (Test logic, Shift and capture).
 4. Releases 1.4 and 1.5 read the IDCODE and ``ID`` of release 1.3, while their scan chains differ (Release 1.4, Release 1.5).
-5. The clock tree of release 1.5 misses its limits: insertion 3.968 ns and skew 0.677 ns at slow against 3.0 and 0.6 (``rel15-check-clocks``), and sign-off's clock pin slew at typical, 959 ps against 150 on 15 pins (signoff-17).
-   The first global route took the root net from the ``clk_core`` pin round the west end of the south RAM row instead of through the row's gap, and a leaf net across the row 3,433 um long (run record Release 1.5).
-   Setup and hold are met with it, since every register's clock is late by about the same.
-6. Three spare flops of release 1.5 stand 93.2, 94.6 and 197.9 um from their cluster's place, against 90 um (``rel15-check-spares``).
-7. One ``VSS`` Metal1 rail segment beside the south RAM row carries 76% of its DC current limit at 1.25 times the workload current, against 70% (``rel15-check-power``).
+5. In release 1.5, 19 tree buffers and 3 registers of the clock tree still stand across a RAM row from their driver, where their tree has no net of their depth with room on their side within reach; the tree meets its limits with them (Clock insertion; run record Release 1.5).
 
 Release 1.1
 -----------
@@ -668,7 +664,7 @@ Release 1.5 mends a fault of the merge that release 1.4 brought in, and the bloc
 For software, two records a few ticks apart are written in time order however long ago the last record was written; in 1.4 a pair standing around 2^31 ticks after the last record written could leave in the wrong order (Interface, Merge and record output).
 Every register, ``ID`` (version 0x03) and IDCODE (``0x20BC2001``) read as in releases 1.3 and 1.4.
 
-The flow of release 1.0 lays out the patched RTL of 1.5 inside the outline frozen with the RTL, with a repair stage of its own on the routed database, and the spare cells of release 1.2 are added to its final layout as in 1.2 (Physical design, Release 1.5 as made).
+The flow of release 1.0 lays out the patched RTL of 1.5 inside the outline frozen with the RTL, with clock steps of its own before its first global route and a repair stage of its own on the routed database, and the spare cells of release 1.2 are added to its final layout as in 1.2 (Physical design, Release 1.5 as made).
 The outline, the ports, the pins and their order, the RAM places and the supply grid and taps are those of 1.0, so the block takes the same place and connections in the chip.
 Every mask is made again, since every cell may have moved.
 ``make rel15-handoff`` builds the views of 1.5 into ``build/rel15/handoff``, and they replace all views of 1.4: a chip timed with the 1.4 models is timed again with those of 1.5.
@@ -681,22 +677,22 @@ The block's own figures in the sections above are those of 1.5.
 
    * - Figure
      - Release 1.4 (signoff-16)
-     - Release 1.5 (signoff-17)
+     - Release 1.5 (signoff-18)
    * - setup and hold, worst of every mode and corner
      - +0.267 ns, +0.029 ns
-     - +0.103 ns, +0.039 ns
+     - +0.086 ns, +0.039 ns
    * - mean ``clk_core`` arrival at the port registers, slow
      - 2.052 ns
-     - 3.421 ns
+     - 2.093 ns
    * - ``clk_core`` insertion at slow
      - 2.252 ns
-     - 3.968 ns, over the 3.0 ns limit
+     - 2.438 ns
    * - power, full-rate workload, typical
      - 138.7 mW
-     - 138.3 mW
+     - 137.6 mW
    * - scan chains
      - 2,126 to 2,127 flops
      - 2,124 to 2,125 flops
    * - scan-enable tree at slow
      - 8.800 ns
-     - 13.218 ns
+     - 11.029 ns

@@ -1084,13 +1084,25 @@ Release 1.5 as made
 
 Release 1.5 is laid out afresh from its patched RTL by the flow of release 1.0 with the floorplan script of 1.4, which keeps the frozen outline, and the spares of release 1.2 are then added to its final layout by 1.2's scripts (run record Release 1.5).
 Synthesis gives 106,128 cells, 34,047 of them registers, at 62.2% utilization.
+The flow's scripts are frozen with release 1.0, so 1.5 adds two scripts of its own where the flow lets a release name one.
 
-Release 1.5 runs a repair stage of its own (``eco/repair_1.5.tcl``) in the flow's ECO slot, on the routed database before the final stage (``ECO=1``), since the flow's scripts are frozen with release 1.0.
-The route stage times every scene on the one extraction, while sign-off's slow corner puts 12% more capacitance on the wires, and on 1.5 that left a reset release 0.033 ns short of recovery and one net over the libraries' 2.507 ns slew at sign-off's slow corner.
-The stage reads the extraction scaled as sign-off scales it at slow, gives the driving buffer of each net over 2.4 ns the strongest size, resizes cells on paths under 0.05 ns of setup, routes the resized pins again and fails if a miss remains; hold is then checked on the extraction as it is.
-It only resizes, so every wire stays, and on 1.5 it sized 4 buffers up and resized 4 cells (147 um2).
-The net that reached 2.6 ns leaves a buffer below the south RAM row and is routed about 3.5 mm round the row to a buffer above it; its driver is now an sg13g2_buf_16.
-Figures are from layout rel15-3.
+Clock nets and the RAM rows.
+A RAM row leaves a net only its two 20 um gaps and its ends to cross by, and signal nets fill the gaps.
+In the first layout of 1.5 the global route took the core clock's root net round the west end of the south row and a leaf net with one flop across the row round it too, and the tree read 3.968 ns of insertion at slow; the tree builder places its buffers on straight wires, and a match FIFO slot of lane 0 with registers on both sides of the north row had its tree cross the row at three levels.
+The route stage of 1.5 therefore runs ``eco/route_clocks_1.5.tcl`` before its first global route, through the tool hook that the flow calls there (``ROUTE_CLOCKS_SCRIPT``):
+
+* The root buffer of ``clk_core`` moves to the first free place in the rows just north of the south row, its input in line with the pin, so that the root net runs straight up through the gap that the pin faces.
+* A load that stands across a RAM row from the buffer that drives it, a register's or clock gate's clock pin or a tree buffer's input, moves to the nearest net of its own tree and depth whose driver stands on its side with room under the fanout limit of 8.
+  Where all such nets near a register are full, a chain of register moves among them makes room, and where its side has no room at its depth, the register takes a net one level up, a leaf buffer's delay early.
+
+On 1.5 the step moved 25 tree buffers and 29 registers; 19 tree buffers with no net of their depth within 400 um on their side, and 3 registers of match FIFO slots whose trees have no room on their side within reach, stay across a row. Every clock net keeps the route stage's bound on its length.
+
+The repair stage.
+Release 1.5 runs ``eco/repair_1.5.tcl`` in the flow's ECO slot, on the routed database before the final stage (``ECO=1``).
+The route stage times every scene on the one extraction, while sign-off's slow corner puts 12% more capacitance on the wires; on the first layout of 1.5 that left a reset release 0.033 ns short of recovery and one net over the libraries' 2.507 ns slew.
+The stage reads the extraction scaled as sign-off scales it at slow, gives the driving buffer of each net over 2.4 ns the strongest size, gives a net still over it a buffer halfway along its routed wire (``eco/detour_points.py``), resizes cells on paths under 0.05 ns of setup, routes what changed again and fails if a miss remains; hold is then checked on the extraction as it is.
+On 1.5 it resized one cell (7 um2), with setup +0.049 ns before and +0.066 ns after on the slow extraction, and no net over the slew limit.
+Figures are from layout rel15-6, which the release run signoff-18 rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -1098,21 +1110,21 @@ Figures are from layout rel15-3.
    * - Figure
      - Release 1.5
    * - setup and hold after routing, extracted, every mode at slow and fast
-     - +0.168 ns (func and bist, slow), hold +0.037 ns (fast)
+     - +0.355 ns (func and bist, slow), hold +0.058 ns (fast)
    * - setup after the repair stage on the slow extraction, and on the flow's
-     - +0.086 ns, +0.289 ns; hold +0.040 ns
-   * - setup and hold at sign-off (signoff-17)
-     - +0.103 ns (recovery of the reset release into lane 0's table, func at slow), hold +0.039 ns (fast)
+     - +0.066 ns, +0.355 ns; hold +0.058 ns
+   * - setup and hold at sign-off (signoff-18)
+     - +0.086 ns (lane 2's register read, func and bist at slow), hold +0.039 ns (fast)
    * - router markers, antenna faults
      - 0, 0
    * - hold cells
-     - 1.31% of the cell area (4,995 cells)
+     - 1.24% of the cell area (5,050 cells)
    * - spares
-     - 141 clusters, 2,679 cells, 1.25% of the cell area, reach 238.40 um; three flops 93.2 to 197.9 um from their cluster's place, against 90 (open)
+     - 143 clusters, 2,717 cells, 1.27% of the cell area, reach 238.38 um; every spare flop within 90 um of its cluster
    * - scan chains
-     - 16 chains of 2,124 to 2,125 flops, 282 spare flops off the chains
+     - 16 chains of 2,124 to 2,125 flops, 286 spare flops off the chains
    * - cell density at placement, spares included
-     - 0.726, 0.721, 0.718 and 0.705 in the lane 3 address, lane 3 start-time, lane 2 start-time and lane 1 address thirds, against 0.70 (open)
+     - 0.728, 0.721, 0.714 and 0.705 in the lane 3 address, lane 3 start-time, lane 2 start-time and lane 1 address thirds, against 0.70 (open)
 
 .. list-table:: Core tree of release 1.5 (ns)
    :header-rows: 1
@@ -1123,22 +1135,20 @@ Figures are from layout rel15-3.
      - RAM pins ahead of their capture flops
      - Scan-enable settling
    * - slow
-     - 3.968 (over 3.0)
-     - 0.677 (over 0.6)
-     - 0.310 to 0.530, 60 of 72 in the aim
-     - 13.218
+     - 2.438
+     - 0.508
+     - 0.262 to 0.536, 64 of 72 in the aim
+     - 11.029
    * - typical
-     - 2.874
-     - 0.544
-     - 0.179 to 0.330
-     - 8.409
+     - 1.623
+     - 0.389
+     - 0.152 to 0.325
+     - 7.163
    * - fast
-     - 2.180
-     - 0.451
-     - 0.103 to 0.213
-     - 5.602
+     - 1.155
+     - 0.340
+     - 0.087 to 0.203
+     - 4.831
 
-The tree of 1.5 reads 1.6 ns later at slow than that of 1.4, although the tree stage estimated 2.18 ns.
-The first global route of the clock nets took the root net from the ``clk_core`` pin round the west end of the south RAM row rather than through the row's gap, 3,639 um against 1,180 um in 1.4, and a leaf net whose buffer stands north of the row and whose flops stand south of it runs 3,433 um, so that its flops see 959 ps of clock slew at typical.
-The insertion, the skew and that slew stand open (``rel15-check-clocks``).
-
+The tree of 1.5 reads 0.19 ns later and 0.22 ns wider at slow than that of 1.4 (2.252 ns and 0.284 ns in signoff-16), and within the limits of 3.0 and 0.6 ns.
+Before the route stage's clock steps the same tree read 3.968 ns of insertion and 0.677 ns of skew at slow (signoff-17, run record Release 1.5).

@@ -7,12 +7,11 @@ Release 1.5
 Release 1.5 mends a fault of the merge that release 1.4 brought in (Interface, Merge and record output).
 The merge ranks its candidates from the time of the lowest lane's candidate instead of from the last record taken, so two records a few ticks apart are written in time order however long ago the last record was written, and records whose times stand more than 2^31 ticks apart are still written at the latest once the lanes are disabled.
 ``eco/rtl_1.5.patch`` and ``eco/tb_1.5.patch`` change a copy of 1.4's patched sources.
-The block is laid out afresh from that copy by the flow of release 1.0 inside the frozen outline, with a repair stage of its own in the flow's ECO slot (``eco/repair_1.5.tcl``), which repairs slew and setup on the slow corner's parasitics by resizing cells, and the spare cells of release 1.2 are added to its final layout by 1.2's scripts (Physical design, Release 1.5 as made; run record Release 1.5).
+The block is laid out afresh from that copy by the flow of release 1.0 inside the frozen outline, with clock steps of its own in the route stage (``eco/route_clocks_1.5.tcl``), which keep the clock tree's nets from crossing the RAM rows the long way, and a repair stage of its own in the flow's ECO slot (``eco/repair_1.5.tcl``), which repairs slew and setup on the slow corner's parasitics; the spare cells of release 1.2 are added to its final layout by 1.2's scripts (Physical design, Release 1.5 as made; run record Release 1.5).
 Its registers, ``ID`` (0x03) and IDCODE (``0x20BC2001``) read as in 1.3 and 1.4.
-The release run signoff-17 (``make signoff`` on a clean checkout of commit 9bc7e16 beside the locked limits, ``HOME`` set to an empty folder, 139 minutes) rebuilt the layout byte for byte as rel15-3 of the work tree and gave SIGNOFF FAIL, with 29 of 31 checks passed.
-The clocks check failed on the clock pin slew at typical, 959 ps against 150 ps on 15 pins, and the lock check on ``flow/eco.tcl``, where the commit held the repair stage.
-The repair stage now stands in ``eco/repair_1.5.tcl`` and the locked file is as locked, which gives the same layout byte for byte (rel15-4); no release run has been made since.
-The project's own clock, spare and power checks fail too, and cell density at placement stays open, so release 1.5 is not signed off (Open in 1.5).
+The release run signoff-18 (``make signoff`` on a clean checkout of commit f9590e2 beside the locked limits, ``HOME`` set to an empty folder, 121 minutes) rebuilt the layout byte for byte as rel15-6 of the work tree and gave SIGNOFF PASS with 31 checks, the lock compared, the frozen table of the spare stage kept and its goals met, and every project step of 1.5 passed but the listed density check.
+The first layout of 1.5 had missed the clock tree's limits (signoff-17, on commit 9bc7e16: insertion 3.968 ns, skew 0.677 ns and 959 ps of clock pin slew); the route stage's clock steps took them to 2.438 ns, 0.508 ns and 104 ps.
+Cell density at placement stays open, as in every release before it, so by the project's rule 1.5 is not signed off in full (Open in 1.5).
 
 The rules that made release 1.4 (``eco/release_1.4.mk``) are not needed by the 1.5 layout.
 They stay in the tree, outside ``make``, ``make ci`` and the default ``make signoff``, and run as they did at commit ac58491, whose README and this note give 1.4's figures; the ECO and metal-only scripts of releases 1.1 to 1.3 run as they did at commit b1da44a.
@@ -32,7 +31,7 @@ Closed in 1.5
    :header-rows: 1
 
    * - Item
-     - Figure (signoff-17 and the project's steps in it)
+     - Figure (signoff-18 and the project's steps in it)
    * - records a few ticks apart written in time order 2^31 ticks or more after the last record written (``test=gap``)
      - pass on 1.5, nine pairs 1 to 6 ticks apart; fails on 1.4 at the first pair, and every pair out of order with ``+max_errors``
    * - rank of the merge's candidates: total, and the sign order within 2^31 ticks after one candidate (``make rel15-check-rank``)
@@ -40,23 +39,23 @@ Closed in 1.5
    * - records around the time circle written once the lanes are disabled (``test=circle``)
      - pass on 1.5, three spreads of lane times
    * - setup and hold, every mode at slow, typical and fast
-     - +0.103 ns (recovery of the reset release into lane 0's table, func at slow), hold +0.039 ns (fast)
-   * - port registers, signal slew, capacitance and fanout
-     - 0.130 ns of 0.5, every pin within its limits (worst slew 2.409 ns of 2.507 at slow)
+     - +0.086 ns (lane 2's register read, func at slow), hold +0.039 ns (fast)
+   * - clock insertion, skew and RAM clock advance on each corner's parasitics (``rel15-check-clocks``)
+     - 2.438 ns, 0.508 ns and 0.262 to 0.536 ns at slow; 1.155 ns, 0.340 ns and 0.087 to 0.203 ns at fast; every mode the same
+   * - clock pin slew, port registers, signal slew, capacitance and fanout
+     - 104 ps of 150 at typical, 0.147 ns of 0.5, every pin within its limits (worst slew 2.391 ns of 2.507 at slow)
    * - routing, DRC, LVS, antennas, TopMetal2
-     - no open, short or rule violation, 590 rules clean, LVS of 798,713 instances clean, no antenna fault, no TopMetal2 shape
-   * - IR drop, power
-     - 0.535% (VSS), 138.3 mW at the workload
+     - no open, short or rule violation, 590 rules clean, LVS of 802,212 instances clean, no antenna fault, no TopMetal2 shape
+   * - IR drop, current density, power
+     - 0.535% (VSS), busiest segment 56% of its DC limit at 1.25 times, 137.6 mW at the workload
    * - frozen table of the spare stage and its goals
-     - kept (ports, pins, pin order, outline, placement, clock tree, logic), 2,679 cells added and 1,180 nets rerouted
-   * - hold cells, scan chains, clock room, scan-enable settling
-     - 1.31%; 16 chains of 2,124 to 2,125 flops, ratio 1.0005; every cluster has a free-running leaf with room under 150 ps; 13.218 ns at slow
-   * - gate-level TAP, self-test, scan and status benches, equivalence with 1.5's patched RTL
-     - pass, the cut chain found, equal
+     - kept (ports, pins, pin order, outline, placement, clock tree, logic), 2,717 cells added and 1,175 nets rerouted
+   * - hold cells, scan chains, spares, clock room, scan-enable settling
+     - 1.24%; 16 chains of 2,124 to 2,125 flops, ratio 1.0005; 143 clusters, reach 238.38 um, every spare flop within 90 um of its cluster; every cluster has a free-running leaf with room, one at 153.3 ps; 11.029 ns at slow
+   * - hand-off views read back, gate-level TAP, self-test, scan and status benches, equivalence with 1.5's patched RTL
+     - pass (SDC and SPEF within 4.6 ps of the sign-off slack, timing models within +1.5 and -8.3 ps of the flat block), the cut chain found, equal
    * - bench, coverage and mutants on the patched RTL
      - 12 runs pass, 100% of lines and branches, 28 of 30 and 19 of 20
-   * - hand-off views read back (``make rel15-check-views`` on rel15-4, against signoff-17's timing; not run in signoff-17, whose hand-off stopped on the spare check)
-     - pass; SDC and SPEF within 2.5 ps of the sign-off slack, timing models within +1.4 and -8.2 ps of the flat block
 
 Open in 1.5
 ~~~~~~~~~~~
@@ -68,28 +67,19 @@ Open in 1.5
      - Figure
      - Cause
    * - cell density by region at placement (``rel15-check-density`` in the pending list)
-     - 0.726 (lane 3 address), 0.721 (lane 3 start time), 0.718 (lane 2 start time) and 0.705 (lane 1 address) with the spares, 0.719, 0.713, 0.704 and 0.701 without
+     - 0.728 (lane 3 address), 0.721 (lane 3 start time), 0.714 (lane 2 start time) and 0.705 (lane 1 address) with the spares, 0.719, 0.713, 0.704 and 0.701 without
      - The flow of 1.0 placed as it did for 1.0, whose placement also left three regions over the bar.
    * - the test program tells 1.5 from 1.4 and 1.3
      - IDCODE ``0x20BC2001`` and ``ID`` 0x03 in all three, with different chains
      - 1.5 changes no function but the merge, so the version codes stay (Design review, F3).
-   * - sign-off
-     - SIGNOFF FAIL in signoff-17: clocks (clock pin slew at typical, 959 ps against 150 on 15 pins) and lock (``flow/eco.tcl``, mended since)
-     - the clock nets' routes below, and a repair stage first written into the flow's frozen script
-   * - clock insertion and skew at slow (``rel15-check-clocks``)
-     - 3.968 ns against 3.0 and 0.677 ns against 0.6, every mode
-     - The first global route took the root net round the west end of the south RAM row instead of through its gap (3,639 um against 1,180 um in 1.4), and a leaf net across the row 3,433 um long (run record Release 1.5).
-   * - spare flops near their cluster (``rel15-check-spares``)
-     - three flops 93.2, 94.6 and 197.9 um from their cluster's place, against 90
-     - The spare plan of 1.2 found less room than planned in five clusters of 1.5's layout.
-   * - supply current density (``rel15-check-power``)
-     - one ``VSS`` Metal1 segment beside the south RAM row at 76% of its DC limit at 1.25 times, against 70%
-     - not studied yet
    * - surviving mutants 13, 24 and 104
      - 28 of 30 and 19 of 20 caught
      - 13 and 104 drop the self-test hold from a lane's watermark update, as 13 and 106 did in 1.4, and 24 as in 1.0 (run record Surviving mutants)
+   * - clock loads across a RAM row
+     - 19 tree buffers and 3 registers stay across a row after the route stage's clock steps
+     - A tree buffer with no net of its depth within 400 um on its side, or a register of a match FIFO slot whose tree has no room on its side within reach, keeps its crossing; the tree meets its limits with them (run record Release 1.5).
    * - spare clusters
-     - 141 of the 146 that 1.2 placed on 1.1's layout
+     - 143 of the 146 that 1.2 placed on 1.1's layout
      - ``eco/spare_sites.py`` finds fewer places with room in the flow's layout of 1.5; the provision check passes on reach and mix
 
 Release 1.4

@@ -88,7 +88,7 @@ No test at the ports under the interface's rules was found that shows them, and 
 Release 1.5
 -----------
 
-The mutation check of the 1.5 configuration ran on the patched RTL of 1.5 with its bench, the gap run included, in the release run signoff-17.
+The mutation check of the 1.5 configuration ran on the patched RTL of 1.5 with its bench, the gap run included, in the release runs signoff-17 and signoff-18, with the same result.
 It caught 28 of 30 mutants in all modules and 19 of 20 in control logic, with 3 of each proved equivalent, and coverage was 100% of lines (1,099) and branches (452).
 The survivors are the self-test hold term left out of the watermark of lane 3 (13) and of lane 2 (104, control), the same two faults that 13 and 106 were in 1.4 under the numbering of the changed RTL, and ``u_lane0.u_trigger.hop1`` without its reset (24).
 They survive for the reasons given for 1.4 and 1.0, and stay listed.

@@ -80,3 +80,9 @@ signoff-rel15-3,2026-12-27,6dd8ab3,sign-off lock check of the work tree (--only 
 views-rel15-1,2026-12-27,6dd8ab3,hand-off views of rel15-4 and their checks (make rel15-handoff; make rel15-check-views against signoff-17's timing),,,,,,,every check passed; SDC and SPEF within 2.5 ps of the sign-off slack; timing models within +1.4 and -8.2 ps of the flat block; the spare map written with rel15-check-spares reported as open
 ci-rel15-1,2026-12-27,83fab8c,.ci/run (make ci) on a clean clone with an empty HOME,0.168,0,0.037,0,0,,every step passed in 34 min: model tests and cases (the rank proof failing on 1.4's merge and on the sign-only copy); rank proof; bench with mutants (28 of 30 and 19 of 20) and coverage on the 1.5 copy; the 1.5 flow through routing; its repair stage and spares within the bars with rel15-check-spares reported as open; early run; equivalence of the routed netlist
 rel15-exp-1,2026-12-27,f754f17,clock tree and global route (trial outside the repository),,,,,,,the tree builder given -obstruction_aware through a copy of the tool hooks: the same tree (latency 2.176 ns estimated; 3.621 ns after the first global route); stopped in routing; not kept
+rel15-exp-2,2026-12-27,f85b7d6,first global route of the tree stage's database (trials outside the repository),,,,,,,the route stage's first global route repeated on rel15-3's tree (18-40 s each): it reads the tree's latest arrival 3.621 ns at slow as the flow did; with every clock net bounded 24 of 7880 miss their bound and the root net runs 3708 um for 1492 allowed; the root net bounded alone takes the gap in line with its pin (0.143 pF; latest 2.932 ns); bounds on the clock nets across a RAM row only (98) gave 2.958 ns and with the crossing root left out 3.162; the root's double-spacing rule taken off 3.156; leaf clusters held to 200 um in the tree builder 3.347; in each such trial signal nets took the gap and 15 to 29 bounded nets still missed; the root buffer moved over the clock pin past the south row gave the root net 0.100 pF in three trials (latest 2.854 to 2.884 ns); with the loads of every tree net moved to a net of their tree and depth on their side of the rows the latest fell to 2.692 ns and the spread of register arrivals from 1.071 to 0.790 ns
+rel15-exp-3,2026-12-27,3fe63b0,route stage on the tree of rel15-3 with trial clock steps (outside the repository),-1.061,-2.593,-0.155,,,,bounds on the crossing clock nets only with registers moved to a leaf on their side: setup -1.061 ns after the global route repairs (lane 2 register reads whose nets went round the south row) and the stage stopped; the root buffer over the pin without a search for a free place: the placement check failed on a fixed RAM read flop under it; root buffer over the pin on a free place and registers moved (the state of 3fe63b0): routed; setup +0.042 ns and hold +0.065 ns extracted; latest arrival 2.788 ns; make check-clocks-func on its DEF: insertion 2.798 ns but skew 0.797 ns and a RAM clock pin 0.617 ns ahead at slow (failed); no register clock pin over 150 ps at typical
+rel15-exp-4,2026-12-27,3fe63b0,clock skew trials on the routed layout of rel15-exp-3 (outside the repository),-0.362,,,,,,laypnr's repair_clock_tree with the tree's hold lifted changed no cell; every buffer of lane 0's match FIFO trees to sg13g2_buf_16 (467 cells) moved the latest arrival from 2.940 to 2.865 ns as their delay is in the wires; the topmost buffers whose registers all arrive early stepped down in size in the repair stage (23 cells): spread 0.532 ns but setup -0.362 ns on the slow extraction at 3028 endpoints; the stage stopped; not kept
+rel15-5,2026-12-27,7c0b7bc,layout of release 1.5 with its clock steps in the route stage and the repair stage's halfway buffer,0.360,0,0.063,0,0,3313287,root buffer over the clk_core pin; 25 tree buffers and 23 registers or clock gates moved to a net on their side of the RAM rows (28 stay across); extracted setup +0.360 ns and hold +0.063 ns after routing (one net over the slew limit) with the latest arrival 2.499 ns (2.243 in 1.4 and 3.893 in rel15-3); repair stage: 2 buffers to the strongest size and one net of 3679 um round the east end of the south row buffered halfway; setup +0.369 ns on the slow extraction and no slew miss; 147 spare clusters (2793 cells); make rel15-check-clocks: insertion 2.527 ns and skew 0.598 ns at slow in every mode (pass); rel15-check-spares passed (reach 238.01 um); density 0.728 0.724 0.717 0.705 (open); kept
+rel15-6,2026-12-27,f9590e2,layout of release 1.5 with chains of register moves and moves one level up in its route-stage clock steps,0.355,0,0.058,0,0,3300259,root buffer over the clk_core pin; 25 tree buffers and 29 registers moved to a net on their side of the RAM rows (22 loads stay across); extracted setup +0.355 ns and hold +0.058 ns after routing with no slew miss and the latest arrival 2.428 ns; repair stage: one cell resized (7 um2); setup +0.049 ns before and +0.066 ns after on the slow extraction; 143 spare clusters (2717 cells); make rel15-check-clocks: insertion 2.438 ns and skew 0.508 ns at slow in every mode (pass); no register clock pin over 150 ps at typical on the flow's extraction; rel15-check-spares passed (reach 238.38 um); density 0.728 0.721 0.714 0.705 (open); scan definition unchanged; kept
+signoff-18,2026-12-27,f9590e2,make signoff from a clean checkout beside the locked limits (1.5 in full),0.0865,,0.0390,0,0,3342290,HOME set to an empty folder; 121 min; peak 38327 MB; route and final DEFs equal to rel15-6; SIGNOFF PASS (31 checks; lock compared; frozen table kept; goals met with 2717 cells added and 1175 nets rerouted); clock pin slew 104 ps at typical; own steps all passed but rel15-check-density (listed): rel15-check-clocks insertion 2.438 ns and skew 0.508 ns at slow; rel15-check-power busiest segment 56% (VSS); hold cells 1.24%; scan-enable 11.029 ns; views read back (SDC and SPEF within 4.6 ps; models within +1.5 and -8.3 ps); gate benches and equivalence pass; mutants 28 of 30 and 19 of 20 (survivors 13 24 104); coverage 100%

@@ -61,16 +61,16 @@ tabouret_bcr_rel14,timed_endpoints,409444
 tabouret_bcr_rel14,wire_length_um,1.35261e+07
 tabouret_bcr_rel15,bench_accept_permille,1000
 tabouret_bcr_rel15,bench_cycles,3615
-tabouret_bcr_rel15,cell_area_um2,3.36422e+06
+tabouret_bcr_rel15,cell_area_um2,3.34229e+06
 tabouret_bcr_rel15,core_area_um2,7.81635e+06
 tabouret_bcr_rel15,die_area_um2,8.12659e+06
 tabouret_bcr_rel15,excepted_endpoints,128404
 tabouret_bcr_rel15,exceptions,12
-tabouret_bcr_rel15,hold_slack_ns,0.038979
+tabouret_bcr_rel15,hold_slack_ns,0.038997
 tabouret_bcr_rel15,max_delays_ns,117.692
 tabouret_bcr_rel15,period_ns,7.692
-tabouret_bcr_rel15,power_mw,138.333
-tabouret_bcr_rel15,setup_slack_ns,0.103388
+tabouret_bcr_rel15,power_mw,137.606
+tabouret_bcr_rel15,setup_slack_ns,0.086493
 tabouret_bcr_rel15,synth_cells,106110
 tabouret_bcr_rel15,timed_endpoints,409036
-tabouret_bcr_rel15,wire_length_um,1.39919e+07
+tabouret_bcr_rel15,wire_length_um,1.37342e+07
