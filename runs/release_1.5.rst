@@ -245,7 +245,7 @@ Before and after
      - 0.726
      - 0.728
 
-The test command, ``.ci/run`` on a clean clone of commit 83fab8c with an empty ``HOME``, passed every step in 34 minutes (ci-rel15-1); it has not been run on a clean clone of a later commit in this record, and the landing runs it.
+The test command, ``.ci/run`` on a clean clone of commit 078e9b6 with an empty ``HOME``, passed every step in 26 minutes (ci-rel15-2), with the flow of rel15-6 built again through its repair stage and spares; on commit 83fab8c, before the clock steps, it had passed in 34 minutes (ci-rel15-1).
 
 Not run: a study of why the global router gives the gaps to signal nets ahead of bounded clock nets, and a floorplan with wider gaps in the RAM rows.
 The layouts of 1.0 to 1.4 were not rebuilt from this checkout (``SIGNOFF_REBUILT`` was empty).

@@ -86,3 +86,4 @@ rel15-exp-4,2026-12-27,3fe63b0,clock skew trials on the routed layout of rel15-e
 rel15-5,2026-12-27,7c0b7bc,layout of release 1.5 with its clock steps in the route stage and the repair stage's halfway buffer,0.360,0,0.063,0,0,3313287,root buffer over the clk_core pin; 25 tree buffers and 23 registers or clock gates moved to a net on their side of the RAM rows (28 stay across); extracted setup +0.360 ns and hold +0.063 ns after routing (one net over the slew limit) with the latest arrival 2.499 ns (2.243 in 1.4 and 3.893 in rel15-3); repair stage: 2 buffers to the strongest size and one net of 3679 um round the east end of the south row buffered halfway; setup +0.369 ns on the slow extraction and no slew miss; 147 spare clusters (2793 cells); make rel15-check-clocks: insertion 2.527 ns and skew 0.598 ns at slow in every mode (pass); rel15-check-spares passed (reach 238.01 um); density 0.728 0.724 0.717 0.705 (open); kept
 rel15-6,2026-12-27,f9590e2,layout of release 1.5 with chains of register moves and moves one level up in its route-stage clock steps,0.355,0,0.058,0,0,3300259,root buffer over the clk_core pin; 25 tree buffers and 29 registers moved to a net on their side of the RAM rows (22 loads stay across); extracted setup +0.355 ns and hold +0.058 ns after routing with no slew miss and the latest arrival 2.428 ns; repair stage: one cell resized (7 um2); setup +0.049 ns before and +0.066 ns after on the slow extraction; 143 spare clusters (2717 cells); make rel15-check-clocks: insertion 2.438 ns and skew 0.508 ns at slow in every mode (pass); no register clock pin over 150 ps at typical on the flow's extraction; rel15-check-spares passed (reach 238.38 um); density 0.728 0.721 0.714 0.705 (open); scan definition unchanged; kept
 signoff-18,2026-12-27,f9590e2,make signoff from a clean checkout beside the locked limits (1.5 in full),0.0865,,0.0390,0,0,3342290,HOME set to an empty folder; 121 min; peak 38327 MB; route and final DEFs equal to rel15-6; SIGNOFF PASS (31 checks; lock compared; frozen table kept; goals met with 2717 cells added and 1175 nets rerouted); clock pin slew 104 ps at typical; own steps all passed but rel15-check-density (listed): rel15-check-clocks insertion 2.438 ns and skew 0.508 ns at slow; rel15-check-power busiest segment 56% (VSS); hold cells 1.24%; scan-enable 11.029 ns; views read back (SDC and SPEF within 4.6 ps; models within +1.5 and -8.3 ps); gate benches and equivalence pass; mutants 28 of 30 and 19 of 20 (survivors 13 24 104); coverage 100%
+ci-rel15-2,2026-12-27,078e9b6,.ci/run (make ci) on a clean clone with an empty HOME,0.355,0,0.058,0,0,,every step passed in 26 min: model tests and cases; rank proof; bench with mutants and coverage on the 1.5 copy (lock not applicable outside the work folder); the 1.5 flow with its route-stage clock steps through routing; its repair stage and spares within the bars with rel15-check-spares passing; the early constraint run; equivalence of the routed netlist
